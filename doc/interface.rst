@@ -1,0 +1,392 @@
+Interface of the JPP slice
+==========================
+
+The slice ``jpp_slice`` predicts j-particles for one cluster of force
+pipelines. A loader fills its record store over the refill port, the host
+sets the control registers over AXI4-Lite and sends predict requests, and the
+slice answers each request with one predicted record every three core cycles
+on the pred port. This document gives what is seen at the ports and
+registers. The arithmetic of a predicted record is defined in the
+specification (section "Arithmetic"), and the reference model in ``model/``
+computes it bit for bit.
+
+Clocks and cycles
+-----------------
+
+Every port except the AXI4-Lite port is timed by ``clk``, the core clock of
+1066.7 MHz (0.9375 ns). The AXI4-Lite port is timed by the control clock of
+533.3 MHz, which is ``clk`` passed in every other cycle. The control clock
+rises on the core edge that ends a core cycle in which ``ctrl_clk_en`` was
+high, so ``ctrl_clk_en`` must alternate 1, 0, 1, 0 on successive core cycles
+and is never held. All handshakes are of the valid/ready kind: a transfer
+takes place at a rising edge of its clock at which both valid and ready are
+high. Below, "cycle n" is the core cycle that ends with core edge n, and a
+transfer "in cycle n" completes at the end of that cycle.
+
+Every output is driven straight from a flip-flop.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 10 56
+
+   * - Port
+     - Dir
+     - Bits
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 1066.7 MHz. In shift mode the scan clock, 100 MHz.
+   * - ``rst_n``
+     - in
+     - 1
+     - core
+     - Core reset, active low, synchronous.
+   * - ``ctrl_rst_n``
+     - in
+     - 1
+     - control
+     - Control reset, active low, synchronous to the control clock.
+   * - ``ctrl_clk_en``
+     - in
+     - 1
+     - core
+     - Enable of the control clock. Alternates every core cycle.
+   * - ``refill_valid``
+     - in
+     - 1
+     - core
+     - A refill beat is offered.
+   * - ``refill_ready``
+     - out
+     - 1
+     - core
+     - The slice takes a beat in this cycle.
+   * - ``refill_index``
+     - in
+     - 11
+     - core
+     - ``{entry[8:0], third[1:0]}`` of the beat.
+   * - ``refill_data``
+     - in
+     - 256
+     - core
+     - One third of a record (format below).
+   * - ``req_valid``
+     - in
+     - 1
+     - core
+     - A predict request is offered.
+   * - ``req_ready``
+     - out
+     - 1
+     - core
+     - The slice takes a request in this cycle.
+   * - ``req_time``
+     - in
+     - 64
+     - core
+     - System time ``t_sys``, 64-bit fixed point in time LSBs.
+   * - ``req_first``
+     - in
+     - 9
+     - core
+     - First entry of the range.
+   * - ``req_last``
+     - in
+     - 9
+     - core
+     - Last entry of the range (inclusive).
+   * - ``pred_valid``
+     - out
+     - 1
+     - core
+     - ``pred_data`` holds a predicted record in this cycle.
+   * - ``pred_data``
+     - out
+     - 512
+     - core
+     - Predicted record (format below).
+   * - ``axi_aw*``, ``axi_w*``, ``axi_b*``, ``axi_ar*``, ``axi_r*``
+     - both
+     -
+     - control
+     - AXI4-Lite slave, 12-bit address, 32-bit data, ``axi_wstrb[3:0]``, no PROT signals.
+   * - ``scan_en``
+     - in
+     - 1
+     - core
+     - Scan shift enable. Held low in functional operation.
+   * - ``scan_in``
+     - in
+     - 16
+     - core
+     - Scan chain inputs.
+   * - ``scan_out``
+     - out
+     - 16
+     - core
+     - Scan chain outputs. Low in functional operation.
+
+Record format
+-------------
+
+A record is 768 bits, written as three 256-bit thirds over the refill port.
+Third 0 holds the x dimension, third 1 the y dimension and third 2 the z
+dimension.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits of a third
+     - Field
+     - Format
+   * - [63:0]
+     - position
+     - 64-bit two's complement fixed point, in grid steps
+   * - [95:64]
+     - velocity
+     - IEEE binary32
+   * - [127:96]
+     - acceleration
+     - IEEE binary32
+   * - [159:128]
+     - jerk
+     - IEEE binary32
+   * - [191:160]
+     - snap
+     - IEEE binary32
+   * - [223:192]
+     - crackle
+     - IEEE binary32
+   * - [255:224]
+     - mass (third 0), ``t_j[31:0]`` (third 1), ``t_j[63:32]`` (third 2)
+     - mass is IEEE binary32, ``t_j`` is the particle time in time LSBs
+
+The derivatives are in grid steps per time unit to the power of their order.
+The time unit is ``2^-TB`` time LSBs, where TB is the signed ``TIME_BASE``
+register.
+
+Predicted record format
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits of ``pred_data``
+     - Field
+   * - [63:0], [127:64], [191:128]
+     - predicted position x, y, z (fifth order), 64-bit fixed point
+   * - [223:192], [255:224], [287:256]
+     - predicted velocity x, y, z (fourth order), binary32
+   * - [319:288], [351:320], [383:352]
+     - predicted acceleration x, y, z (third order), binary32
+   * - [415:384]
+     - mass, copied bit for bit
+   * - [447:416], [479:448], [511:480]
+     - predicted jerk x, y, z (second order), binary32, in the final
+       revision. Driven low in the base revision.
+
+``pred_data`` keeps its last value while ``pred_valid`` is low. Before the
+first record after power-up its value is undefined.
+
+Refill port
+-----------
+
+A beat carries one third of one entry. ``refill_index[10:2]`` is the entry
+and ``refill_index[1:0]`` the third. A beat whose entry is ``ENTRIES`` (384)
+or above, or whose third is 3, is taken, dropped, and sets the sticky refill
+error bit in ``STATUS``.
+
+``refill_ready`` is registered. The slice buffers up to two beats and writes
+one beat a cycle into the store, in any cycle in which the store row of that
+beat is not being read. So the port takes a beat in nearly every cycle, and
+``refill_ready`` falls only when the buffer is full.
+
+A beat taken in cycle h is written into the store by the end of cycle h+4.
+A predict request taken in cycle h+4 or later therefore sees the beat's data.
+A record read before that may hold, for each of its three thirds, either the
+old or the new contents. Because the particle time is split over thirds 1
+and 2, such a record can carry a time that is neither the old nor the new
+one, and its prediction is then made with that mixed time. The refill order
+of the thirds of one entry is free.
+
+Predict requests
+----------------
+
+A request names a range of entries ``req_first`` to ``req_last`` and the
+system time ``req_time``. When the request is taken, the slice samples the
+``RESIDENT_COUNT`` and ``TIME_BASE`` registers, and uses them for every
+record of the request, whatever is written to them later.
+
+A request is invalid if ``req_first > req_last``, or if ``req_last`` is at or
+above the smaller of ``RESIDENT_COUNT`` and ``ENTRIES``. An invalid request is
+taken, makes no record, and sets the sticky range error bit in ``STATUS``.
+
+For a valid request taken in cycle 0, the slice reads entry ``req_first`` in
+cycle 1 and each following entry three cycles after the one before, and
+``pred_valid`` is high for the first record in cycle 26 and for each later one
+three cycles after the one before. Records leave in index order. The latency
+of 26 cycles is the same for every request that finds the pipeline free, and
+the interval of three cycles is exact.
+
+``req_ready`` is registered. Apart from reset, it is high in cycle c exactly
+when no read of an earlier request takes place in cycle c-1 or later. So it
+falls after a valid request is taken and rises again two cycles after the
+last read of that request. A request that is offered as soon as
+``req_ready`` rises is read three cycles after the last read of the one
+before, so back-to-back requests stream with no gap and each sees the same
+latency. At most one request is in the sequencer at a time, and a request is
+never kept waiting behind a long range. After an invalid request,
+``req_ready`` stays high.
+
+Examples, with ``req_valid`` held high and valid single-entry requests: the
+slice takes a request in cycles 0, 3, 6 and so on, and ``pred_valid`` is high
+in cycles 26, 29, 32 and so on. With a request for entries 0 to 2 taken in
+cycle 0, the reads are in cycles 1, 4 and 7, ``req_ready`` is high again in
+cycle 9, and a second request taken in cycle 9 is read in cycle 10 and gives
+its first record in cycle 35.
+
+Control registers
+-----------------
+
+The registers are 32 bits wide at 12-bit byte addresses. Bits not listed read
+as 0 and ignore writes. An address not listed reads as 0 and ignores writes.
+Every access gets the OKAY response. Byte lanes whose ``axi_wstrb`` bit is 0
+are not written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 12 12 48
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Function
+   * - 0x000
+     - ``ID``
+     - [31:0], read only
+     - 0x4A50_0180 (base), 0x4A50_1180 (final)
+     - [31:16] 0x4A50, [15:12] revision (0 base, 1 final), [9:0] ``ENTRIES``
+   * - 0x004
+     - ``RESIDENT_COUNT``
+     - [9:0]
+     - 0
+     - Number of resident entries. A value above ``ENTRIES`` is stored as
+       ``ENTRIES``.
+   * - 0x008
+     - ``TIME_BASE``
+     - [7:0]
+     - 0
+     - TB, signed: the time LSB is ``2^TB`` time units.
+   * - 0x00C
+     - ``GATE_ENABLE``
+     - [4:0]
+     - 0x1F
+     - One bit for each datapath clock gate: [0] store capture, [1] refill
+       data, [2] step unit, [3] Taylor lane, [4] output assembler. 1 lets the
+       gate follow its functional enable, 0 keeps that clock running. No bit
+       can stop a clock that has work, and none reaches the control clock.
+   * - 0x010
+     - ``STATUS``
+     - [9:8] write 1 to clear, [1:0] read only
+     - 0
+     - [0] busy: a request or a record is in the slice. [1] core in reset.
+       [8] range error (sticky). [9] refill index error (sticky).
+
+The error bits live in the core clock domain. A write of ``STATUS`` with a 1
+in bit 8 or 9 clears that bit in exactly one core cycle, the first core cycle
+after the control edge that completes the write. An error in that same cycle
+sets the bit again, so the bit reads 1 afterwards. An error is never lost,
+whatever the phase of the control clock at which it happens.
+
+The AXI4-Lite slave takes the write address and the write data in either
+order or together, and answers with one write response for each pair. It
+takes a read address whenever no read response is waiting. A read and a
+write in the same control cycle are both served, and a read of a register
+that is written in the same control cycle returns the old value. A register
+write that completes at the same core edge as the taking of a predict
+request is not seen by that request.
+
+Resets
+------
+
+Both resets are synchronous and active low. Each must be held low for at
+least four core cycles, which for ``ctrl_rst_n`` is two control cycles. They
+can be asserted alone or together, in any cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Reset
+     - Clears
+     - Keeps
+   * - ``rst_n``
+     - the request sequencer, the refill buffer, every record in flight (no
+       ``pred_valid`` follows for them), the sticky error bits
+     - the store contents, every control register
+   * - ``ctrl_rst_n``
+     - every control register to its reset value, any AXI transfer in
+       progress (no response follows for it)
+     - the store contents, the sticky error bits, requests already taken
+       (their records complete)
+
+``req_ready`` and ``refill_ready`` fall at the first core edge that samples
+``rst_n`` low, and a transfer on either port that completes at that edge is
+discarded. ``req_ready`` also falls at the first core edge that samples
+``ctrl_rst_n`` low, with the same rule, because a request needs the resident
+count and the time base. The AXI ready outputs fall at the first control edge
+that samples ``ctrl_rst_n`` low, and an AXI transfer that completes at that
+edge is discarded. ``axi_bvalid`` and ``axi_rvalid`` are low from the next
+control edge until a new transfer.
+
+``refill_ready`` and ``req_ready`` can rise again at the second core edge
+that samples ``rst_n`` high. ``req_ready`` can rise at the first core edge
+that samples ``ctrl_rst_n`` high, but the resident count is then 0, so a
+request is answered with a range error until the host writes the count
+again. The AXI ready outputs can rise at the second control edge that
+samples ``ctrl_rst_n`` high. While ``rst_n`` is low, the AXI port works, and
+``STATUS`` bit 1 reads 1.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Refill beat and prediction of the same entry
+     - A request taken 4 or more cycles after the beat sees it. Earlier, each
+       third is old or new, as described under "Refill port".
+   * - Refill beat and a read of the same store row in one cycle
+     - The read goes first, the beat is written in a following cycle.
+       Neither port waits for it beyond the buffer of two beats.
+   * - Two refill beats for the same third of an entry
+     - Written in the order taken. The later one remains.
+   * - Back-to-back predict requests
+     - Taken one at a time as described under "Predict requests". Records
+       leave in the order of the requests.
+   * - AXI read and write together
+     - Both served. A read of the register being written returns the old
+       value.
+   * - Register write and request taken at the same edge
+     - The request uses the old value.
+   * - Sticky error and its clearing write in the same core cycle
+     - The error wins and the bit stays set.
+   * - Transfer in the cycle in which its reset is first sampled low
+     - Discarded, as if the ready had been low.
+   * - Predict request while the core is in reset
+     - Not taken: ``req_ready`` is low.
+   * - Gate enable written while records are streaming
+     - No effect on the records. Only the power changes.

@@ -1,0 +1,387 @@
+Specification of the JPP slice
+==============================
+
+The JPP slice is one of sixteen j-particle predictors of an N-body
+accelerator. It keeps up to 384 particle records in a store of 18 SRAM
+macros, and for each predict request it evaluates the sixth-order Hermite
+predictor for a range of those records at one system time. Every third core
+cycle it sends one predicted record to a cluster of force pipelines, which
+reuse each record for three cycles. At 1066.7 MHz this is 355.6 million
+records a second. The block is built in ASAP7 as one flat partition, in two
+revisions from one RTL tree: ``base``, and ``final``, which adds the
+predicted jerk on pins that the base revision drives low.
+
+The ports, registers, handshakes, reset behaviour and the outcome of every
+meeting of requests are given in the interface document, "Interface of the
+JPP slice". This document gives the arithmetic, the pipeline, the clocking,
+the record store and the physical plan.
+
+Normal operation
+----------------
+
+The loader writes each record as three 256-bit thirds over the refill port.
+The host writes the resident count and the time base over AXI4-Lite and then
+sends predict requests, each with a system time and an inclusive range of
+entries. For each entry of the range the slice reads the whole record in one
+cycle, forms the time difference and its powers once, and then evaluates the
+x, y and z dimensions in three successive cycles on one Taylor lane. The
+output assembler gathers the three dimensions and drives the 512-bit record
+on the south edge with ``pred_valid`` for one cycle.
+
+Arithmetic
+----------
+
+The arithmetic is fixed bit for bit. The reference model
+``model/jpp_model.py`` implements exactly this section, and the RTL matches
+it.
+
+Internal values
+~~~~~~~~~~~~~~~
+
+Inside the datapath a floating value of width W has a zero flag, a sign, a
+signed exponent e and a mantissa m of exactly W bits whose top bit is set.
+Its value is ``(-1)^sign * m * 2^(e-W+1)``. Zero is a single value with a
+clear sign. There are no subnormals, infinities or NaNs inside. The exponent
+is 12 bits wide in the RTL, and no value of any input can take it out of
+range (the step coefficients lie within 2^-650 and 2^960, the terms within
+2^-790 and 2^1090).
+
+Every operation computes its exact result and rounds it once, to nearest
+with ties to even, to the width that the operation states. We write
+``rne(x, W)`` for this. If the rounding carries out of the mantissa, the
+mantissa becomes ``2^(W-1)`` and the exponent rises by one. An exact zero
+stays zero.
+
+A binary32 input with a biased exponent of 0 is read as zero, so
+subnormals and -0 are zero. A binary32 input with a biased exponent of 255
+(infinity or NaN) is non-finite. Its value is taken as zero in the
+arithmetic, and a flag replaces the outputs that use it (see "Special
+values").
+
+Time difference and step coefficients
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The time difference ``d = (t_sys - t_j) mod 2^64`` is read as a signed 64-bit
+integer. It wraps when the true difference reaches 2^63. If d is zero, every
+coefficient is zero. Otherwise the coefficients are formed in three product
+levels, with TB the signed time base:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 20 20
+
+   * - Level
+     - Value
+     - Width
+     - Meaning
+   * - 0
+     - ``c1 = rne(d * 2^TB, 32)``
+     - 32
+     - dt
+   * - 1
+     - ``c2 = rne(c1 * c1, 28) * 2^-1``
+     - 28
+     - dt²/2
+   * - 1
+     - ``g3 = rne(c1 * K3, 24)``
+     - 24
+     - dt/3
+   * - 2
+     - ``c3 = rne(c2 * g3, 24)``
+     - 24
+     - dt³/6
+   * - 2
+     - ``g4 = rne(c2 * K6, 20)``
+     - 20
+     - dt²/12
+   * - 2
+     - ``g5 = rne(c2 * K10, 16)``
+     - 16
+     - dt²/20
+   * - 3
+     - ``c4 = rne(c2 * g4, 20)``
+     - 20
+     - dt⁴/24
+   * - 3
+     - ``c5 = rne(c3 * g5, 16)``
+     - 16
+     - dt⁵/120
+
+The constants are ``K3 = rne(1/3, 32)`` (mantissa 0xAAAAAAAB, exponent -2),
+``K6 = K3/2`` (the same mantissa, exponent -3) and ``K10 = rne(1/10, 32)``
+(mantissa 0xCCCCCCCD, exponent -4). The halving in c2 is exact.
+
+Taylor terms
+~~~~~~~~~~~~
+
+For one dimension, let v, a, j, s and c be the decoded velocity,
+acceleration, jerk, snap and crackle (24-bit mantissas). A term of order k is
+the derivative times ``ck``, rounded to 32, 28, 24, 20 or 16 bits for k = 1
+to 5, so the product width narrows as the order rises.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Output
+     - Terms
+   * - position
+     - ``T1 = rne(v*c1, 32)``, ``T2 = rne(a*c2, 28)``, ``T3 = rne(j*c3, 24)``,
+       ``T4 = rne(s*c4, 20)``, ``T5 = rne(c*c5, 16)``
+   * - velocity
+     - ``U1 = rne(a*c1, 32)``, ``U2 = rne(j*c2, 28)``, ``U3 = rne(s*c3, 24)``,
+       ``U4 = rne(c*c4, 20)``
+   * - acceleration
+     - ``V1 = rne(j*c1, 32)``, ``V2 = rne(s*c2, 28)``, ``V3 = rne(c*c3, 24)``
+   * - jerk (final)
+     - ``J1 = rne(s*c1, 32)``, ``J2 = rne(c*c2, 28)``
+
+Sums
+~~~~
+
+Each addition rounds its exact sum to 32 bits, ``add(x, y) = rne(x + y,
+32)``, and an exact zero sum is zero. The order is fixed in three levels:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Output
+     - Sum
+   * - position increment
+     - ``P = add(T1, add(add(T2, T3), add(T4, T5)))``
+   * - velocity
+     - ``Vs = add(v, add(add(U1, U2), add(U3, U4)))``
+   * - acceleration
+     - ``As = add(a, add(V1, add(V2, V3)))``
+   * - jerk (final)
+     - ``Js = add(j, add(J1, J2))``
+
+Outputs
+~~~~~~~
+
+The predicted position is ``(position + rni(P)) mod 2^64``, where ``rni``
+rounds to the nearest integer with ties to even. Positions therefore wrap
+around the 64-bit grid, as on a periodic box, and an increment of 2^64 grid
+steps or more adds its value modulo 2^64.
+
+Velocity, acceleration and jerk are packed to binary32 from their 32-bit
+sums. The sum is rounded again to 24 bits. A result whose exponent is above
+127 becomes an infinity of its sign, one below -126 becomes +0, and a zero
+sum is +0.
+
+Special values
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Input
+     - Outcome
+   * - subnormal or -0 derivative
+     - read as zero
+   * - d = 0
+     - every coefficient is zero, so position, velocity, acceleration and jerk
+       are the stored ones (after the binary32 rules above)
+   * - d negative
+     - odd coefficients negative, a prediction backwards in time
+   * - non-finite velocity, acceleration, jerk, snap or crackle
+     - position 0x8000_0000_0000_0000 if any of v, a, j, s, c is non-finite;
+       velocity 0x7FC0_0000 if any of v, a, j, s, c is; acceleration
+       0x7FC0_0000 if any of a, j, s, c is; jerk 0x7FC0_0000 if any of j, s,
+       c is (final). Other dimensions are unaffected.
+   * - mass
+     - copied bit for bit, NaN included
+   * - overflow of a binary32 output
+     - infinity of its sign
+   * - underflow of a binary32 output
+     - +0
+   * - position overflow
+     - wraps modulo 2^64
+
+Pipeline and latency
+--------------------
+
+Latency counts from the cycle in which a request is taken (cycle 0) to the
+first cycle with ``pred_valid`` high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 15
+
+   * - Step
+     - Cycles
+     - Done in cycle
+   * - request to macro address and enable registers
+     - 1
+     - 1
+   * - macro read, row select, capture
+     - 2
+     - 3
+   * - time difference
+     - 2
+     - 5
+   * - dt to floating point
+     - 2
+     - 7
+   * - coefficients, three product levels
+     - 6
+     - 13
+   * - lane products
+     - 2
+     - 15
+   * - rounded sums, three levels
+     - 6
+     - 21
+   * - position to fixed point and 64-bit add
+     - 2
+     - 23
+   * - y and z follow x, output register
+     - 3
+     - 26
+
+The latency is 26 cycles (``jpp_pkg::LATENCY``), within the requirement of 32.
+The remaining six cycles are not a closure reserve: an added stage moves
+every request's latency, and the final revision's jerk, being second order,
+needs no stage of its own. While the coefficients are formed, the 672
+dimension bits and the mass of each record wait in a delay line inside the
+lane, a circular buffer of four records. The coefficients are held for the
+three lane cycles of their record.
+
+The sequencer reads one entry every third cycle. It takes a new request only
+when no read of the running one is left, two cycles after its last read (see
+the interface document), so the first read of the next request falls three
+cycles after the last one, and every request sees the same latency of 26.
+Taking a request earlier, as soon as two reads were left, would have let the
+second request of a back-to-back pair wait up to three cycles more than the
+first, and the latency would have reached 33 cycles for a three-entry range.
+
+Record store
+------------
+
+The store holds ``ENTRIES`` = 384 records (``ENTRIES`` may be 320 to 512 in
+steps of 64, one store row each) in six rows of three 64x256 single-port
+macros (``fakeram7_64x256`` behind the wrapper ``jpp_store_macro``). Row r
+holds entries 64r to 64r+63, and the macro of third t in row r holds that
+third of each of them, at address ``entry[5:0]``. A read enables the three
+macros of one row in one cycle.
+
+Each macro's chip enable, write enable and address come from flops of their
+own, and chip enable is held low during scan shift. In the cycle after the
+read, each third's read data pass only a 6:1 row select, driven by a
+registered row number, before the capture flops. A refill beat is written
+into its macro in any cycle in which that macro's row is not read, so reads
+never wait. The beat buffer holds two beats, and a beat is in its macro by
+the end of the fourth cycle after it was taken: it enters the buffer in the
+cycle after it is taken, may wait one cycle behind an older beat and one
+cycle behind a read, and is written in the next.
+
+Clocks, clock gating and resets
+-------------------------------
+
+The core clock ``core_clk`` on port ``clk`` has a period of 0.9375 ns. It is
+the LPDDR5X controller's DFI clock (8533 MT/s divided by 8), so the refill
+port crosses no asynchronous boundary.
+
+The control clock ``ctrl_clk`` is the core clock passed by one integrated
+clock gate (``jpp_ctrl_clock``) whose enable is the input ``ctrl_clk_en``.
+The accelerator's clock generator gates its own 533.3 MHz control clock with
+the same signal, so the two agree edge for edge. The gate latches
+``ctrl_clk_en`` while ``clk`` is low, so ``ctrl_clk`` rises on the core edge
+that ends a cycle in which ``ctrl_clk_en`` was high, and its period is 1.875
+ns because ``ctrl_clk_en`` alternates. The constraints define it as a clock
+generated from ``clk`` with edges 1, 2 and 5, and the testbench asserts that
+``ctrl_clk_en`` alternates. No software bit and no reset term reaches this
+gate, so the control clock never runs faster than it is timed.
+
+The two domains need no synchroniser. A core event that the control side
+must see is held until a control edge has sampled it: the sticky error bits
+are set and kept in the core domain and read from the control side. A
+control strobe that the core acts on is applied in exactly one core cycle,
+the first after the control edge, which the core finds from a registered
+copy of ``ctrl_clk_en``.
+
+Five datapath clock gates sit near the clock root, one for each group of
+flops with a common enable: store capture, refill data, step unit, Taylor
+lane and output assembler. Each opens in every cycle in which its flops
+load, while its ``GATE_ENABLE`` bit is 0, and while the core reset is
+active. Control flops (valid bits, counters, state) are on the ungated
+clock. The test enable of every gate is ``scan_en``.
+
+Both resets are synchronous, because the kit's scan flops have no reset pin.
+Each is registered once at the boundary (``jpp_reset_stage``) and then
+distributed, and only control state is reset. The ready flops of each port
+also take the reset port itself, so each ready falls at the first edge that
+samples its reset low. A reset must be held low for four core cycles: two
+edges for the boundary register and the flops behind it, and for
+``ctrl_rst_n`` two control edges, which four core cycles always contain. The
+effect of each reset alone is tabled in the interface document.
+
+Scan
+----
+
+Full scan uses the kit's ``SDFHx*`` flops in 16 chains of about 550 flops.
+They are swapped in after the floorplan and stitched by location after the
+first global placement, by scripts of the flow. The chains invert, because
+the scan flops have only an inverted output. ``scan_en`` opens every clock
+gate through its test enable, holds the macro chip enables low and has its
+own buffer tree. In shift mode the tester drives ``clk`` at 100 MHz and the
+control flops shift on the same clock.
+
+Floorplan
+---------
+
+The outline is a rectangle with a width to height ratio of 3:2, long edges
+north and south. The starting utilization, the standard-cell area after the
+scan swap divided by the core area less the macro footprints, is 50% for the
+base revision, and should reach about 54% with the final revision's 8% more
+logic in the same outline.
+
+::
+
+                         north: refill_* pins over the centre
+   +------------------------------------------------------------------------+
+   | X0 MY |chX| X1 R0 | Y0 MY | centre: refill regs, | Y1 R0 | Z0 MY |chZ| Z1 R0 |
+   | r0-r2 |   | r3-r5 | r0-r2 | Y select, capture,   | r3-r5 | r0-r2 |   | r3-r5 |
+   |       |   |       |       | step unit            |       |       |   |       |
+   |-------+cap+-------+-------+----------------------+-------+-------+cap+-------|
+   | sequencer, AXI regs, gates | delay line, Taylor lane | output assembler      |
+   +------------------------------------------------------------------------+
+     west: clk, resets, req_*, axi_*        south: pred_* pins       east: scan_*
+
+The macros stand unrotated in six columns of three, 140.4 um tall, with
+their pins facing their channel: R0 keeps the pins on the left edge, MY puts
+them on the right. Each channel holds its third's pin escape, row select,
+write fan-out, the hold buffers on the macro inputs (the macros need about
+50 ps of hold), the capture flops and that dimension's part of the delay
+line. The centre channel and the south band form a T-shaped region for the
+rest. The lane sits where the two meet, the output assembler lies along the
+south edge, and the sequencer and control registers sit at the west end of
+the band near their pins. Wires from channels X and Z to the lane cross the
+macros on M5 to M7, which the macros leave free. The clock enters on the
+west edge.
+
+The power grid has M1 and M2 rails, M5 and M6 straps that also pick up the
+macros' M4 supply stripes, short M7 straps where M6 meets M8 (both are
+horizontal), and an M8 and M9 mesh whose M9 straps are the block's supply
+pins. Signals route on M1 to M7, and M8 and M9 carry no signal.
+
+Sizes and margins
+-----------------
+
+The macros cover 18 x 33.25 x 46.8 = 28,010 um². The trial synthesis sets
+the standard-cell area, and the core follows from it at 50%. The figures of
+the trial and the outline chosen from them are in the README and in the
+run records.
+
+The output budget of ``pred_*`` is 470 ps with a load of 45 fF, about 250 um
+of wire at 0.173 fF/um with the receivers' pins, because the force pipelines
+span the slice. A ``BUFx2`` would take about 171 ps at that load, so the
+output flops of ``pred_*`` get strong drivers next to the pins.
+
+Of the 32 cycles allowed from request to first record, 26 are used. The
+setup uncertainty is 28 ps and the hold uncertainty 8 ps, with 5% on-chip
+variation, at SS (0.63 V, 100 C) for setup and at FF for hold. The SRAM
+macro has a typical view only, so it carries a 10% derate and its timing is
+an estimate.
