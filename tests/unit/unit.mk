@@ -1,0 +1,99 @@
+# Unit benches of the arithmetic. `make unit` makes fresh vectors from the
+# reference model, builds each bench with Verilator and runs them in turn.
+# A build takes UNIT_JOBS threads and the benches never build side by side.
+
+UNIT_BUILD ?= build/unit
+UNIT_VECTORS := $(UNIT_BUILD)/vectors
+UNIT_SEED ?= 1
+UNIT_COUNT ?= 10000
+UNIT_JOBS ?= 4
+UNIT_PYTHON ?= python3
+UNIT_VERILATOR ?= verilator
+
+UNIT_VERILATE := $(UNIT_VERILATOR) --binary --timing --assert -j $(UNIT_JOBS) -Wno-fatal
+UNIT_RUN_FLAGS := +verilator+quiet +verilator+seed+$(UNIT_SEED)
+
+UNIT_MULTIPLIER_SOURCES := rtl/jpp_pkg.sv rtl/jpp_fp_mul.sv
+UNIT_ADDER_SOURCES := rtl/jpp_pkg.sv rtl/jpp_leading_zeros.sv rtl/jpp_fp_add.sv
+UNIT_STEP_SOURCES := rtl/jpp_pkg.sv rtl/jpp_leading_zeros.sv rtl/jpp_fp_mul.sv rtl/jpp_step_unit.sv
+UNIT_LANE_SOURCES := rtl/jpp_leading_zeros.sv rtl/jpp_fp_mul.sv rtl/jpp_fp_add.sv rtl/jpp_fp_pack.sv \
+                     rtl/jpp_position_step.sv rtl/jpp_taylor_lane.sv
+
+# multiplier shapes as a_b_result_halvings, the same list as make_vectors.py
+UNIT_MULTIPLIERS := 32_32_28_1 32_32_24_0 28_24_24_0 28_32_20_0 28_32_16_0 28_20_20_0 \
+                    24_16_16_0 32_24_32_0 28_24_28_0 24_24_24_0 24_20_20_0
+
+# Every bench with a gated clock runs twice: with the gate forced open at
+# random, and with the gate left to the unit alone.
+UNIT_RUNS := fp_add $(UNIT_MULTIPLIERS:%=fp_mul_%) step_unit step_unit_gated \
+             taylor_lane_base taylor_lane_final taylor_lane_gated_base taylor_lane_gated_final \
+             arith_base arith_final
+
+unit_word = $(word $(1),$(subst _, ,$(2)))
+
+.PRECIOUS: $(UNIT_BUILD)/tb_fp_mul_%/Vtb_fp_mul $(UNIT_BUILD)/tb_taylor_lane_%/Vtb_taylor_lane $(UNIT_BUILD)/tb_arith_%/Vtb_arith
+
+.PHONY: unit unit-vectors
+.NOTPARALLEL: unit
+
+unit: $(UNIT_RUNS:%=$(UNIT_BUILD)/%.log)
+	@cat $^ | grep -h -E '^[a-z_0-9 ]+: [0-9]+ passed, [0-9]+ failed$$' | \
+	  awk '{ print; passed += $$(NF-3); failed += $$(NF-1) } END { printf "unit: %d passed, %d failed\n", passed, failed; exit (failed != 0) }'
+
+unit-vectors:
+	$(UNIT_PYTHON) tests/unit/make_vectors.py $(UNIT_VECTORS) --seed $(UNIT_SEED) --count $(UNIT_COUNT)
+
+# bench builds
+# Verilator leaves a binary whose code did not change with its old date, so
+# each rule touches it to keep make from building it again.
+$(UNIT_BUILD)/tb_fp_add/Vtb_fp_add: $(UNIT_ADDER_SOURCES) tests/unit/tb_fp_add.sv
+	@mkdir -p $(@D)
+	$(UNIT_VERILATE) --Mdir $(@D) --top-module tb_fp_add $^ > $(@D).build.log 2>&1 || (cat $(@D).build.log; false)
+	@touch $@
+
+$(UNIT_BUILD)/tb_fp_mul_%/Vtb_fp_mul: $(UNIT_MULTIPLIER_SOURCES) tests/unit/tb_fp_mul.sv
+	@mkdir -p $(@D)
+	$(UNIT_VERILATE) --Mdir $(@D) --top-module tb_fp_mul \
+	  -GA_WIDTH=$(call unit_word,1,$*) -GB_WIDTH=$(call unit_word,2,$*) \
+	  -GOUT_WIDTH=$(call unit_word,3,$*) -GHALVINGS=$(call unit_word,4,$*) \
+	  $^ > $(@D).build.log 2>&1 || (cat $(@D).build.log; false)
+	@touch $@
+
+$(UNIT_BUILD)/tb_step_unit/Vtb_step_unit: $(UNIT_STEP_SOURCES) tests/unit/tb_step_unit.sv
+	@mkdir -p $(@D)
+	$(UNIT_VERILATE) --Mdir $(@D) --top-module tb_step_unit $^ > $(@D).build.log 2>&1 || (cat $(@D).build.log; false)
+	@touch $@
+
+$(UNIT_BUILD)/tb_taylor_lane_%/Vtb_taylor_lane: rtl/jpp_pkg.sv rtl/revision/%/jpp_revision_pkg.sv $(UNIT_LANE_SOURCES) tests/unit/tb_taylor_lane.sv
+	@mkdir -p $(@D)
+	$(UNIT_VERILATE) --Mdir $(@D) --top-module tb_taylor_lane $^ > $(@D).build.log 2>&1 || (cat $(@D).build.log; false)
+	@touch $@
+
+$(UNIT_BUILD)/tb_arith_%/Vtb_arith: rtl/jpp_pkg.sv rtl/revision/%/jpp_revision_pkg.sv $(UNIT_LANE_SOURCES) rtl/jpp_step_unit.sv tests/unit/tb_arith.sv
+	@mkdir -p $(@D)
+	$(UNIT_VERILATE) --Mdir $(@D) --top-module tb_arith $^ > $(@D).build.log 2>&1 || (cat $(@D).build.log; false)
+	@touch $@
+
+# bench runs, each on fresh vectors
+UNIT_RUN = $< +vectors=$(UNIT_VECTORS)/$(1).vec +label=$(basename $(@F)) $(UNIT_RUN_FLAGS) $(2) > $@ 2>&1 || (cat $@; false)
+
+$(UNIT_BUILD)/fp_add.log: $(UNIT_BUILD)/tb_fp_add/Vtb_fp_add unit-vectors
+	$(call UNIT_RUN,fp_add)
+
+$(UNIT_BUILD)/fp_mul_%.log: $(UNIT_BUILD)/tb_fp_mul_%/Vtb_fp_mul unit-vectors
+	$(call UNIT_RUN,fp_mul_$*)
+
+$(UNIT_BUILD)/step_unit.log: $(UNIT_BUILD)/tb_step_unit/Vtb_step_unit unit-vectors
+	$(call UNIT_RUN,step_unit,+force_share=50)
+
+$(UNIT_BUILD)/step_unit_gated.log: $(UNIT_BUILD)/tb_step_unit/Vtb_step_unit unit-vectors
+	$(call UNIT_RUN,step_unit,+force_share=0)
+
+$(UNIT_BUILD)/taylor_lane_gated_%.log: $(UNIT_BUILD)/tb_taylor_lane_%/Vtb_taylor_lane unit-vectors
+	$(call UNIT_RUN,taylor_lane_$*,+force_share=0)
+
+$(UNIT_BUILD)/taylor_lane_%.log: $(UNIT_BUILD)/tb_taylor_lane_%/Vtb_taylor_lane unit-vectors
+	$(call UNIT_RUN,taylor_lane_$*,+force_share=50)
+
+$(UNIT_BUILD)/arith_%.log: $(UNIT_BUILD)/tb_arith_%/Vtb_arith unit-vectors
+	$(call UNIT_RUN,arith_$*)
