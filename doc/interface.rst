@@ -131,7 +131,8 @@ Ports
      - out
      - 16
      - core
-     - Scan chain outputs. Low in functional operation.
+     - Scan chain outputs. They follow the last flop of each chain, so their
+       value in functional operation is not specified.
 
 Record format
 -------------
