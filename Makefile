@@ -1,0 +1,110 @@
+# jpp_slice: synthesis, equivalence and layout. Tools are named in tools/.
+
+REVISION ?= base
+SYNTH_THREADS ?= 4
+EQUIV_THREADS ?= 4
+EQUIV_BUDGET_S ?= 3600
+
+BUILD := build/$(REVISION)
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/jpp_slice.v
+EQUIV_DIR := $(BUILD)/equiv
+PLACED_NETLIST ?= $(BUILD)/layout/6_place.v
+
+# sources, in the order of the design file
+DESIGN_FILE := designs/jpp_slice-$(REVISION).json
+RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_FILE))
+ifeq ($(RTL_FILES),)
+$(error no RTL files in $(DESIGN_FILE))
+endif
+
+SDC_FLOW := constraints/jpp_slice.flow.sdc
+SDC_OWN := $(wildcard constraints/*.sdc)
+SDC_FILES := $(SDC_OWN) /opt/signoff/sdc.tcl
+
+# slow corner, RVT and LVT; the macro's view is in ns and pF, so it comes last
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+LIB_FILES := $(foreach vt,RVT LVT,\
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+	$(LIB_DIR)/fakeram7_64x256.lib
+export LIB_FILES
+
+all: synth
+
+include tools/tools.mk
+-include flow/flow.mk
+-include tests/unit/unit.mk
+
+# A stage reruns when the content of its inputs changes. Its stamp holds their sha256
+# sums and is rewritten only when these differ, so a new date alone changes nothing.
+# $(call refresh_stamp,STAMP,FILES,VERSION_COMMAND)
+define refresh_stamp
+@mkdir -p $(dir $(1))
+@{ sha256sum $(2) && $(3); } > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# A stage reads copies of its files, and fails unless each copy matches its sum in the
+# stamp, so that a file edited while the stage starts can't slip in unseen.
+# $(call snapshot,DIR,STAMP,FILES)
+define snapshot
+rm -rf $(1) && mkdir -p $(1) && cp --parents $(3) $(1)
+cd $(1) && sha256sum $(3) | while read -r sum path; do \
+	grep -qxF "$$sum  $$path" $(abspath $(2)) || { echo "$$path changed during make, run it again"; exit 1; }; done
+endef
+
+# synthesis
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call refresh_stamp,$@,$(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPTS) $(LIB_FILES),$(SYNTH_VERSION))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	$(call snapshot,$(SYNTH_DIR)/src,$<,$(RTL_FILES) $(SDC_OWN))
+	$(call synthesize,$(SYNTH_DIR),$(SYNTH_DIR)/src/$(SDC_FLOW),$(addprefix $(SYNTH_DIR)/src/,$(RTL_FILES)))
+	cat $(SYNTH_DIR)/cell_counts.rpt $(SYNTH_DIR)/timing_summary.rpt
+
+synth: $(SYNTH_NETLIST)
+
+# constraints on the synthesized netlist, each mode alone
+# Warning 1212 is the kit's Liberty, and 1521 the gates' test enables that the shift
+# constraints hold low against the propagated scan_en.
+SDC_CHECKS := $(foreach mode,func shift flow,$(SYNTH_DIR)/sdc_check_$(mode).log)
+
+$(SYNTH_DIR)/sdc.sha256: $(SYNTH_NETLIST) FORCE
+	$(call refresh_stamp,$@,$(SYNTH_NETLIST) $(SDC_FILES) constraints/check.tcl,sta -version)
+
+$(SYNTH_DIR)/sdc_check_%.log: $(SYNTH_DIR)/sdc.sha256
+	NETLIST=$(SYNTH_NETLIST) SDC=constraints/jpp_slice.$*.sdc sta -no_init -exit constraints/check.tcl \
+		> $@.new 2>&1 || { grep -v '^Warning 1212' $@.new | tail -30; exit 1; }
+	if grep -E '^(Error|Warning)' $@.new | grep -vE '^Warning (1212|1521):'; then exit 1; fi
+	mv $@.new $@
+
+sdc-check: $(SDC_CHECKS)
+
+# equivalence with the RTL
+$(EQUIV_DIR)/synth.sha256: $(SYNTH_NETLIST) FORCE
+	$(call refresh_stamp,$@,$(SYNTH_NETLIST) $(RTL_FILES) $(EQUIV_SCRIPTS) $(LIB_FILES),$(EQUIV_VERSION))
+
+$(EQUIV_DIR)/synth.pass: $(EQUIV_DIR)/synth.sha256
+	rm -f $@
+	$(call snapshot,$(EQUIV_DIR)/synth/src,$<,$(SYNTH_NETLIST) $(RTL_FILES))
+	$(call prove,$(EQUIV_DIR)/synth,$(SYNTH_NETLIST),$(SYNTH_DIR)/stages)
+	touch $@
+
+$(EQUIV_DIR)/placed.sha256: $(PLACED_NETLIST) FORCE
+	$(call refresh_stamp,$@,$(PLACED_NETLIST) $(RTL_FILES) $(EQUIV_SCRIPTS) $(LIB_FILES),$(EQUIV_VERSION))
+
+$(EQUIV_DIR)/placed.pass: $(EQUIV_DIR)/placed.sha256
+	rm -f $@
+	$(call snapshot,$(EQUIV_DIR)/placed/src,$<,$(PLACED_NETLIST) $(RTL_FILES))
+	$(call prove,$(EQUIV_DIR)/placed,$(PLACED_NETLIST),$(SYNTH_DIR)/stages)
+	touch $@
+
+equiv-synth: $(EQUIV_DIR)/synth.pass
+equiv-placed: $(EQUIV_DIR)/placed.pass
+
+.PHONY: all synth sdc-check equiv-synth equiv-placed FORCE
+FORCE:
