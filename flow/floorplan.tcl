@@ -1,0 +1,190 @@
+# Outline, macro columns, rows, taps and pins
+source $::env(FLOW_DIR)/setup.tcl
+
+read_verilog $::env(NETLIST)
+link_design jpp_slice
+read_constraints
+set_wire_values
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# cell area, flops at their scan twins
+set cell_area 0.0
+set macro_area 0.0
+set flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    continue
+  }
+  if {[regexp {^DFFHQNx([123])_ASAP7_75t_(.*)$} [$master getName] -> drive vt]} {
+    set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    incr flops
+  }
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+
+# Core height follows from (aspect * H_die - 2m) * (H_die - 2m) = core area.
+# It is rounded to 2.16 um, a whole number of rows (0.27) and M4 tracks
+# (0.048), so that the macro columns, flush with the top, keep their pins on
+# track.
+set core_target [expr {$macro_area + $cell_area / $start_utilization}]
+set m $core_margin
+set a $die_aspect
+set die_height [expr {(($a + 1) * $m + sqrt(pow(($a + 1) * $m, 2) - $a * (4 * $m * $m - $core_target))) / $a}]
+set core_height [expr {round(($die_height - 2 * $m) / 2.16) * 2.16}]
+set die_height [expr {$core_height + 2 * $m}]
+set die_width [expr {round($a * $die_height / 0.432) * 0.432}]
+set core_width [expr {$die_width - 2 * $m}]
+set core_area [expr {$core_width * $core_height}]
+set utilization [expr {$cell_area / ($core_area - $macro_area)}]
+
+puts [format "floorplan: %d flops counted at their scan twins" $flops]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
+puts [format "floorplan: core for %.0f%%: %.1f um2" [expr {100 * $start_utilization}] $core_target]
+puts [format "floorplan: die %.3f x %.3f um (%.4f:1), core %.3f x %.3f um at (%.2f, %.2f)" \
+  $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height $m $m]
+puts [format "floorplan: starting utilization %.2f%% = %.1f / (%.1f - %.1f)" \
+  [expr {100 * $utilization}] $cell_area $core_area $macro_area]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $m $m [expr {$m + $core_width}] [expr {$m + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# macro columns
+set macro_master_db [$db findMaster $macro_master]
+set macro_width [expr {[$macro_master_db getWidth] / double($dbu)}]
+set macro_height [expr {[$macro_master_db getHeight] / double($dbu)}]
+set column_count [llength $macro_columns]
+set spare [expr {$core_width - $column_count * $macro_width}]
+set weight_sum [tcl::mathop::+ {*}[dict values $channel_weights]]
+set core_left $m
+set core_top [expr {$m + $core_height}]
+set column_height [expr {$macro_heights * $macro_height + ($macro_heights - 1) * $macro_gap}]
+set column_bottom [expr {$core_top - $column_height}]
+if {$column_bottom - $m < $min_band_height} {
+  error "floorplan: the band below the macros is [expr {$column_bottom - $m}] um high"
+}
+
+# Pairs face each other across a channel, and neighbouring pairs touch.
+# Channel edges go on the site grid, and the last column is flush east.
+set column_x [list $core_left]
+set x $core_left
+foreach {name weight} $channel_weights {
+  set width [expr {$spare * $weight / $weight_sum}]
+  set right_x [expr {round(($x + $macro_width + $width) / 0.054) * 0.054}]
+  lappend column_x $right_x
+  if {[llength $column_x] < $column_count} {
+    lappend column_x [expr {$right_x + $macro_width}]
+  }
+  set x [expr {$right_x + $macro_width}]
+}
+lset column_x end [expr {$core_left + $core_width - $macro_width}]
+
+set placed 0
+foreach inst [macro_instances] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![regexp $macro_name_pattern $name -> row third]} {
+    error "floorplan: macro $name does not match $macro_name_pattern"
+  }
+  set column -1
+  for {set c 0} {$c < $column_count} {incr c} {
+    lassign [lindex $macro_columns $c] column_third column_rows orient
+    set height [lsearch $column_rows $row]
+    if {$column_third == $third && $height >= 0} {
+      set column $c
+      break
+    }
+  }
+  if {$column < 0} {
+    error "floorplan: no column holds row $row of third $third"
+  }
+  set x [lindex $column_x $column]
+  set y [expr {$column_bottom + $height * ($macro_height + $macro_gap)}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+  puts [format "floorplan: %-50s row %d third %d column %d height %d at (%.3f, %.3f) %s" \
+    $name $row $third $column $height $x $y $orient]
+  incr placed
+}
+if {$placed != $column_count * $macro_heights} {
+  error "floorplan: $placed macros placed, [expr {$column_count * $macro_heights}] planned"
+}
+
+# rows, halos and taps
+lassign $macro_halo halo_x halo_y
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $halo_x -halo_width_y $halo_y
+
+dict for {name box} [region_boxes] {
+  lassign $box left bottom right top
+  puts [format "floorplan: region %-6s from (%.3f, %.3f) to (%.3f, %.3f), %.1f um2" $name \
+    [expr {$left / double($dbu)}] [expr {$bottom / double($dbu)}] \
+    [expr {$right / double($dbu)}] [expr {$top / double($dbu)}] \
+    [expr {($right - $left) * ($top - $bottom) / double($dbu * $dbu)}]]
+  set region_box($name) [list [expr {$left / double($dbu)}] [expr {$bottom / double($dbu)}] \
+    [expr {$right / double($dbu)}] [expr {$top / double($dbu)}]]
+}
+
+# pins
+#
+# The pred pins are spread evenly over the south edge in bit order, because
+# the force pipelines that read them span the slice.
+lassign $region_box(centre) centre_left - centre_right -
+lassign $region_box(band) - band_bottom - band_top
+set spread_ports {}
+foreach {pattern edge} $pin_edges {
+  set ports [get_ports $pattern]
+  if {[llength $ports] == 0} {
+    error "floorplan: no port matches $pattern"
+  }
+  set names [lmap port $ports {get_property $port name}]
+  switch $edge {
+    north {set region "top:$centre_left-$centre_right"}
+    south {
+      lappend spread_ports {*}$names
+      continue
+    }
+    east {set region "right:*"}
+    west {
+      if {[string first * $pattern] < 0} {
+        set region "left:$band_bottom-[expr {$band_bottom + $clock_pin_span}]"
+      } else {
+        set region "left:[expr {$band_bottom + $clock_pin_span}]-$band_top"
+      }
+    }
+  }
+  set_io_pin_constraint -pin_names $names -region $region
+}
+
+proc bit_order {name} {
+  if {[regexp {^(.*)\[([0-9]+)\]$} $name -> base bit]} {
+    return [list $base $bit]
+  }
+  return [list $name -1]
+}
+set spread_ports [lsort -command {apply {{a b} {
+  lassign [bit_order $a] base_a bit_a
+  lassign [bit_order $b] base_b bit_b
+  if {$base_a ne $base_b} {
+    return [string compare $base_b $base_a]
+  }
+  return [expr {$bit_a - $bit_b}]
+}}} $spread_ports]
+set step [expr {$core_width / [llength $spread_ports]}]
+set index 0
+foreach name $spread_ports {
+  set x [expr {$m + ($index + 0.5) * $step}]
+  place_pin -pin_name $name -layer M5 -location [list $x 0] -pin_size {0.024 0.084} -force_to_die_boundary
+  incr index
+}
+
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+
+save_stage 1_floorplan 1

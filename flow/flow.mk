@@ -1,0 +1,77 @@
+# Layout stages of jpp_slice, included by the top Makefile
+
+include tools/layout.mk
+
+PYTHON_EXE ?= python3
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LAYOUT_BUILD ?= $(BUILD)/layout
+LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
+LAYOUT_SDC ?= $(SDC_FLOW)
+LAYOUT_COMMON := flow/setup.tcl flow/settings.tcl $(SDC_FILES)
+
+LAYOUT_ENV = FLOW_DIR=$(abspath flow) \
+	LAYOUT_DIR=$(abspath $(LAYOUT_BUILD)) \
+	PLATFORM_DIR=$(PLATFORM_DIR) \
+	LAYOUT_SDC=$(abspath $(LAYOUT_SDC)) \
+	NETLIST=$(abspath $(LAYOUT_NETLIST))
+
+# Each stage has a stamp of its script, the shared files and the tool's version.
+$(LAYOUT_BUILD)/stamps/%.sha256: FORCE
+	$(call refresh_stamp,$@,flow/$*.tcl $(LAYOUT_COMMON),$(LAYOUT_VERSION))
+
+# stage database, script and what it reads
+define layout_stage
+$(LAYOUT_BUILD)/$(1).odb: $(LAYOUT_BUILD)/stamps/$(2).sha256 $(3)
+	$$(LAYOUT_ENV) $$(LAYOUT_RUN) $(LAYOUT_BUILD)/$(1).log flow/$(2).tcl
+endef
+
+$(eval $(call layout_stage,1_floorplan,floorplan,$(LAYOUT_NETLIST)))
+$(eval $(call layout_stage,2_scan_swap,scan_swap,$(LAYOUT_BUILD)/1_floorplan.odb))
+$(eval $(call layout_stage,3_grid,grid,$(LAYOUT_BUILD)/2_scan_swap.odb))
+$(eval $(call layout_stage,4_place_global,place_global,$(LAYOUT_BUILD)/3_grid.odb))
+$(eval $(call layout_stage,5_scan_stitch,scan_stitch,$(LAYOUT_BUILD)/4_place_global.odb))
+$(eval $(call layout_stage,6_place,placement,$(LAYOUT_BUILD)/5_scan_stitch.odb))
+$(eval $(call layout_stage,7_clock,clock,$(LAYOUT_BUILD)/6_place.odb))
+$(eval $(call layout_stage,8_route,route,$(LAYOUT_BUILD)/7_clock.odb))
+$(eval $(call layout_stage,9_final,finish,$(LAYOUT_BUILD)/8_route.odb))
+
+$(LAYOUT_BUILD)/9_final.def $(LAYOUT_BUILD)/9_final.v: $(LAYOUT_BUILD)/9_final.odb
+
+# An ECO runs its own script (ECO_SCRIPT) on the final database.
+$(LAYOUT_BUILD)/10_eco.odb: $(LAYOUT_BUILD)/stamps/eco.sha256 $(LAYOUT_BUILD)/9_final.odb $(ECO_SCRIPT)
+	@test -n "$(ECO_SCRIPT)" || { echo "layout-eco needs ECO_SCRIPT"; exit 1; }
+	ECO_SCRIPT=$(abspath $(ECO_SCRIPT)) $(LAYOUT_ENV) $(LAYOUT_RUN) $(LAYOUT_BUILD)/10_eco.log flow/eco.tcl
+
+# GDS merge and pictures
+$(LAYOUT_BUILD)/jpp_slice.gds: scripts/merge_gds.py $(LAYOUT_BUILD)/9_final.def
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(LAYOUT_BUILD)/9_final.def \
+	  --platform $(PLATFORM_DIR) --output $@
+
+$(LAYOUT_BUILD)/images/%.png: scripts/layout_images.tcl $(LAYOUT_BUILD)/%.def
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(LAYOUT_BUILD)/images) LAYOUT_DEF=$(abspath $(LAYOUT_BUILD)/$*.def) \
+	  LAYOUT_IMAGE=$(abspath $@) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -no_splash -exit scripts/layout_images.tcl > $(LAYOUT_BUILD)/images/$*.log 2>&1
+
+$(LAYOUT_BUILD)/6_place.def $(LAYOUT_BUILD)/6_place.v: $(LAYOUT_BUILD)/6_place.odb
+$(LAYOUT_BUILD)/2_scan_swap.def: $(LAYOUT_BUILD)/2_scan_swap.odb
+
+# floorplan check on the placed design
+layout-check: $(LAYOUT_BUILD)/6_place.def $(LAYOUT_BUILD)/2_scan_swap.def
+	$(PYTHON_EXE) scripts/check_floorplan.py --settings flow/settings.tcl \
+	  --start-def $(LAYOUT_BUILD)/2_scan_swap.def --def $(LAYOUT_BUILD)/6_place.def \
+	  --lef-dir $(PLATFORM_DIR)/lef --chains $(LAYOUT_BUILD)/scan_chains.txt
+
+layout-floorplan: $(LAYOUT_BUILD)/1_floorplan.odb
+layout-grid: $(LAYOUT_BUILD)/3_grid.odb
+layout-global-place: $(LAYOUT_BUILD)/4_place_global.odb
+layout-place: $(LAYOUT_BUILD)/6_place.odb
+layout-clock: $(LAYOUT_BUILD)/7_clock.odb
+layout-route: $(LAYOUT_BUILD)/8_route.odb
+layout-final: $(LAYOUT_BUILD)/9_final.odb
+layout-gds: $(LAYOUT_BUILD)/jpp_slice.gds
+layout-images: $(LAYOUT_BUILD)/images/6_place.png $(LAYOUT_BUILD)/images/9_final.png
+layout-eco: $(LAYOUT_BUILD)/10_eco.odb
+
+.PHONY: layout-check layout-floorplan layout-grid layout-global-place layout-place \
+	layout-clock layout-route layout-final layout-gds layout-images layout-eco

@@ -1,0 +1,98 @@
+# Layout settings of jpp_slice, read by the flow and by the floorplan check
+
+# outline
+set start_utilization 0.50
+set die_aspect 1.5
+set core_margin 2.16
+set min_band_height 20.0
+
+# The channels keep the proportions 12:20:12 and grow together until the
+# core holds the cells at the starting utilization. The band takes the height
+# left below the macros.
+set channel_weights {x 12 centre 20 z 12}
+
+# record store macros
+set macro_master fakeram7_64x256
+set macro_name_pattern {u_record_store.u_row\[([0-9]+)\].u_third\[([0-9]+)\]}
+set macro_halo {1.08 1.08}
+set macro_heights 3
+
+# Stacked macros stand 0.48 um apart. Abutted, the router could not reach
+# the lowest read data pin of the upper macro beside the supply stripes and
+# pins at the top of the lower one.
+set macro_gap 0.48
+
+# Columns from west to east. Each entry is the third, the rows that it holds
+# from south to north, and the orientation that turns the pins to the channel.
+set macro_columns {
+  {0 {0 1 2} MY}
+  {0 {3 4 5} R0}
+  {1 {0 1 2} MY}
+  {1 {3 4 5} R0}
+  {2 {0 1 2} MY}
+  {2 {3 4 5} R0}
+}
+
+# Pins, by edge. The clock and resets stand lowest on the west edge, and the
+# refill pins only over the centre channel.
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set pin_edges {
+  clk west
+  rst_n west
+  ctrl_rst_n west
+  ctrl_clk_en west
+  req_* west
+  axi_* west
+  refill_* north
+  pred_* south
+  scan_* east
+}
+set clock_pin_span 12.0
+
+# routing
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set supply_layers {M8 M9}
+
+# scan
+set scan_chains 16
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_end_avoid {u_core_reset.* u_ctrl_reset.*}
+
+# Vt mix: SLVT stays barred until timing needs it
+set dont_use_cells {
+  *x1p*_ASAP7*
+  *xp*_ASAP7*
+  SDFL*
+  DFFL*
+  DFFHQx4*
+  DFFASRHQN*
+  ICG*
+  *_SL
+}
+set slvt_cell_limit 0.35
+
+# Clock tree. The tree is built for 60 ps of skew to leave room for routing
+# under the 80 ps limit in the core domain.
+set clock_buffer BUFx12_ASAP7_75t_R
+set clock_tree_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_skew_aim_ps 60
+set hold_margin_ps 5
+
+# placement
+set place_density 0.65
+
+# finish
+# Each Vt has its own implant, so the gaps beside its cells take its fillers.
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+set macro_power_w 0.002
+set ir_drop_limit_pct 3.0
+set slow_supply_v 0.63

@@ -1,0 +1,159 @@
+# Libraries, corners, wire values and stage helpers shared by every stage
+
+set flow_dir $::env(FLOW_DIR)
+set layout_dir $::env(LAYOUT_DIR)
+set platform_dir $::env(PLATFORM_DIR)
+set sdc_file $::env(LAYOUT_SDC)
+source $flow_dir/settings.tcl
+
+# technology and cells
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform_dir/lef/$macro_master.lef
+
+# Setup is judged at SS and hold at FF. The macro has a typical view only,
+# so the same view serves both corners.
+define_corners slow fast
+set lib_dir $platform_dir/lib/NLDM
+set lib_files {
+  AO_%s_%s_nldm_211120.lib.gz
+  INVBUF_%s_%s_nldm_220122.lib.gz
+  OA_%s_%s_nldm_211120.lib.gz
+  SEQ_%s_%s_nldm_220123.lib
+  SIMPLE_%s_%s_nldm_211120.lib.gz
+}
+foreach {corner tag} {slow SS fast FF} {
+  foreach vt {RVT LVT SLVT} {
+    foreach pattern $lib_files {
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_[format $pattern $vt $tag]
+    }
+  }
+  read_liberty -corner $corner $lib_dir/$macro_master.lib
+}
+
+proc set_wire_values {} {
+  source $::platform_dir/setRC.tcl
+  # The platform gives M8 and M9 no resistance, which stops the drop analysis.
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+  set_wire_rc -clock -layer M5
+}
+
+proc read_constraints {} {
+  read_sdc $::sdc_file
+}
+
+# Behind the clock tree the constraints are read with ::clock_tree_built
+# set, so that the port budgets count from the mean register arrival.
+proc open_stage {name {tree_built 0}} {
+  read_db $::layout_dir/$name.odb
+  set ::clock_tree_built $tree_built
+  read_constraints
+  if {$tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  set_wire_values
+  set_dont_use $::dont_use_cells
+  if {[file exists $::layout_dir/slvt_freed]} {
+    unset_dont_use *_SL
+  }
+}
+
+proc save_stage {name {def 0}} {
+  write_db $::layout_dir/$name.odb
+  if {$def} {
+    write_def $::layout_dir/$name.def
+  }
+}
+
+# The regions are the spaces that the macro columns leave: three channels
+# between their columns and the band below them.
+proc macro_instances {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::macro_master} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc region_boxes {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set edges {}
+  set bottom [$core yMax]
+  foreach inst [macro_instances] {
+    set box [$inst getBBox]
+    lappend edges [list [$box xMin] [$box xMax]]
+    set bottom [expr {min($bottom, [$box yMin])}]
+  }
+  set edges [lsort -unique -integer -index 0 $edges]
+
+  # Columns that touch form one block, so the gaps between blocks are the
+  # channels, west to east.
+  set blocks {}
+  foreach edge $edges {
+    lassign $edge left right
+    if {[llength $blocks] && $left <= [lindex $blocks end 1]} {
+      lset blocks end 1 [expr {max($right, [lindex $blocks end 1])}]
+    } else {
+      lappend blocks [list $left $right]
+    }
+  }
+  set regions {}
+  set names {x centre z}
+  for {set i 0} {$i < [llength $blocks] - 1} {incr i} {
+    set name [lindex $names $i]
+    dict set regions $name [list [lindex $blocks $i 1] $bottom [lindex $blocks [expr {$i + 1}] 0] [$core yMax]]
+  }
+  dict set regions band [list [$core xMin] [$core yMin] [$core xMax] $bottom]
+  return $regions
+}
+
+proc report_region_density {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set regions [region_boxes]
+  set area [dict map {name box} $regions {expr 0.0}]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced] || [$master getType] ne "CORE"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict for {name region} $regions {
+      lassign $region left bottom right top
+      if {$x >= $left && $x < $right && $y >= $bottom && $y < $top} {
+        dict set area $name [expr {[dict get $area $name] + [$master getWidth] * [$master getHeight]}]
+        break
+      }
+    }
+  }
+  dict for {name region} $regions {
+    lassign $region left bottom right top
+    set size [expr {double($right - $left) * ($top - $bottom)}]
+    puts [format "region %-6s %7.2f x %7.2f um  cells %9.1f um2  density %5.1f%%" $name \
+      [expr {($right - $left) / double($dbu)}] [expr {($top - $bottom) / double($dbu)}] \
+      [expr {[dict get $area $name] / double($dbu * $dbu)}] [expr {100.0 * [dict get $area $name] / $size}]]
+  }
+}
+
+proc report_stage {label} {
+  set slow [sta::find_scene slow]
+  set fast [sta::find_scene fast]
+  puts "== $label"
+  puts [format "setup at SS: worst %.1f ps, total %.1f ps" \
+    [expr {1e12 * [sta::worst_slack_scene $slow max]}] \
+    [expr {1e12 * [sta::total_negative_slack_scene_cmd $slow max]}]]
+  puts [format "hold at FF: worst %.1f ps, total %.1f ps" \
+    [expr {1e12 * [sta::worst_slack_scene $fast min]}] \
+    [expr {1e12 * [sta::total_negative_slack_scene_cmd $fast min]}]]
+  report_design_area
+  report_region_density
+}
