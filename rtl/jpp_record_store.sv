@@ -38,7 +38,7 @@ module jpp_record_store #(
   logic [HEIGHTS-1:0] read_height;
   logic select_right;
   logic [HEIGHTS-1:0] select_height;
-  logic [THIRD_BITS-1:0] macro_write_data;
+  logic [THIRD_BITS-1:0] macro_write_data [3];
   logic [THIRD_BITS-1:0] read_data [ROWS][3];
   logic [THIRD_BITS-1:0] selected [3];
 
@@ -81,16 +81,20 @@ module jpp_record_store #(
         .chip_enable(chip_enable & ~scan_en),
         .write_enable(write_enable),
         .address(address),
-        .write_data(macro_write_data),
+        .write_data(macro_write_data[third]),
         .read_data(read_data[row][third])
       );
     end
   end
 
   // The macro is written in the cycle after the grant, and refill_clk runs at
-  // every grant, so this register needs no load enable of its own.
-  always_ff @(posedge refill_clk) begin
-    macro_write_data <= write_data;
+  // every grant, so these registers need no load enable of their own. Each
+  // third has its own copy, placed in its channel, because one register
+  // driving all 18 macros across the slice missed setup by 250 ps.
+  for (genvar third = 0; third < 3; third++) begin : write_copy
+    always_ff @(posedge refill_clk) begin
+      macro_write_data[third] <= write_data;
+    end
   end
 
   // read pipeline
