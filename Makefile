@@ -108,3 +108,21 @@ equiv-placed: $(EQUIV_DIR)/placed.pass
 
 .PHONY: all synth sdc-check equiv-synth equiv-placed FORCE
 FORCE:
+
+# landing checks: model, vectors, unit benches, the testbench under sign-off,
+# the flow through placement, equivalence of the placed netlist and the early
+# sign-off of its constraints
+SIGNOFF_JOBS ?= 4
+CI_DIR := build/ci
+
+ci:
+	python3 -m unittest discover -s model
+	python3 model/gen_vectors.py --check
+	$(MAKE) unit
+	signoff run signoff/jpp_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function-base
+	signoff run signoff/jpp_slice.toml -D revision=final --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function-final
+	$(MAKE) sdc-check layout-place layout-check equiv-placed
+	signoff run signoff/jpp_slice.toml --early $(LAYOUT_BUILD)/6_place.def -j $(SIGNOFF_JOBS) --out $(CI_DIR)/early-base
+	@echo "ci: 7 passed, 0 failed"
+
+.PHONY: ci

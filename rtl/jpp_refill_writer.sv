@@ -94,7 +94,10 @@ module jpp_refill_writer #(
 
   // The clock runs for every head that waits, granted or not, which keeps
   // the request path off the gate enable. A load without a grant is harmless.
-  assign refill_clock_enable = push | write_request;
+  // The gate also sits near the clock root, so its enable has little time after
+  // the port delay: it takes refill_valid straight from the port. A free slot
+  // may load a beat that is not taken, which nothing reads.
+  assign refill_clock_enable = refill_valid | write_request;
   assign busy = |slot_valid;
 
 endmodule

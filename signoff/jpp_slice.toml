@@ -9,8 +9,8 @@ revision = "base"
 
 [files]
 synth = "build/$revision/synth/jpp_slice.v"
-def = "build/$revision/layout/final.def"
-gds = "build/$revision/layout/final.gds"
+def = "build/$revision/layout/9_final.def"
+gds = "build/$revision/layout/jpp_slice.gds"
 
 [[mode]]
 name = "func"
