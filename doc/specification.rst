@@ -350,7 +350,7 @@ logic in the same outline.
    +------------------------------------------------------------------------+
      west: clk, resets, req_*, axi_*        south: pred_* pins       east: scan_*
 
-The macros stand unrotated in six columns of three, 140.4 um tall, with
+The macros stand unrotated in six columns of three, 141.36 um tall, with
 their pins facing their channel: R0 keeps the pins on the left edge, MY puts
 them on the right. Each channel holds its third's pin escape, row select,
 write fan-out, the hold buffers on the macro inputs (the macros need about
@@ -370,10 +370,22 @@ pins. Signals route on M1 to M7, and M8 and M9 carry no signal.
 Sizes and margins
 -----------------
 
-The macros cover 18 x 33.25 x 46.8 = 28,010 um². The trial synthesis sets
-the standard-cell area, and the core follows from it at 50%. The figures of
-the trial and the outline chosen from them are in the README and in the
-run records.
+The macros cover 18 x 33.25 x 46.8 = 28,010 um². The plan estimated about
+48,000 standard cells in 6,500 um². The trial synthesis of the base
+revision, with ``ENTRIES`` at 384, gave 73,577 cells, 12,604 flops and
+11,460 um² after the scan swap (the scan flops counted at their own area),
+so the planned count is corrected to about 74,000 cells. Most of the
+difference is in the arithmetic: the lane holds twelve multipliers and
+eleven 32-bit adders with their pipeline registers, and every flop of the
+kit has only an inverted output, which costs an inverter a flop (15,226
+inverters). Nothing was padded or cut.
+
+At 50% starting utilization the core is then 277.776 x 183.600 um
+(50,999.7 um²) and the die 282.096 x 187.920 um, with a margin of 2.16 um.
+Stacked macros stand 0.48 um apart, so a column is 141.36 um tall. The
+channels keep the plan's proportions of 12:20:12 and grow to 21.34 um (X),
+35.56 um (centre) and 21.37 um (Z), and the band below the macros is 42.24
+um high. The floorplan check prints each region's density.
 
 The output budget of ``pred_*`` is 470 ps with a load of 45 fF, about 250 um
 of wire at 0.173 fF/um with the receivers' pins, because the force pipelines
