@@ -23,7 +23,7 @@ endef
 # $(call prove,DIR,NETLIST,HINTS) passes only on exit 0 of eqcheck; 1 is a difference
 # and 2 no answer, which fail alike.
 define prove
-EQCHECK_THREADS=$(EQUIV_THREADS) EQCHECK_BUDGET_S=$(EQUIV_BUDGET_S) \
+LIB_FILES="$(EQUIV_LIB_FILES)" EQCHECK_THREADS=$(EQUIV_THREADS) EQCHECK_BUDGET_S=$(EQUIV_BUDGET_S) \
 	tools/eqcheck/run.sh $(1) $(2) $(3) $(RTL_FILES) > $(1).log 2>&1 \
 	|| { grep -v 'search is at work' $(1).log | tail -20; exit 1; }
 endef
