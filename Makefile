@@ -33,6 +33,10 @@ LIB_FILES := $(foreach vt,RVT LVT,\
 	$(LIB_DIR)/fakeram7_64x256.lib
 export LIB_FILES
 
+# the layout frees SLVT cells, so the equivalence check reads that flavour too
+EQUIV_LIB_FILES := $(LIB_FILES) $(foreach kind,INVBUF_SLVT_SS_nldm_220122.lib.gz SIMPLE_SLVT_SS_nldm_211120.lib.gz \
+	AO_SLVT_SS_nldm_211120.lib.gz OA_SLVT_SS_nldm_211120.lib.gz SEQ_SLVT_SS_nldm_220123.lib,$(LIB_DIR)/asap7sc7p5t_$(kind))
+
 all: synth
 
 include tools/tools.mk
@@ -95,7 +99,7 @@ $(EQUIV_DIR)/synth.pass: $(EQUIV_DIR)/synth.sha256
 	touch $@
 
 $(EQUIV_DIR)/placed.sha256: $(PLACED_NETLIST) FORCE
-	$(call refresh_stamp,$@,$(PLACED_NETLIST) $(RTL_FILES) $(EQUIV_SCRIPTS) $(LIB_FILES),$(EQUIV_VERSION))
+	$(call refresh_stamp,$@,$(PLACED_NETLIST) $(RTL_FILES) $(EQUIV_SCRIPTS) $(EQUIV_LIB_FILES),$(EQUIV_VERSION))
 
 $(EQUIV_DIR)/placed.pass: $(EQUIV_DIR)/placed.sha256
 	rm -f $@
