@@ -41,6 +41,7 @@ all: synth
 
 include tools/tools.mk
 -include flow/flow.mk
+include signoff/checks.mk
 -include tests/unit/unit.mk
 
 # A stage reruns when the content of its inputs changes. Its stamp holds their sha256

@@ -11,7 +11,7 @@ set ::clock_tree_built 0
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(CHECK_SPEF)
-if {[sta::unit_scale time] != 1e-12} {
+if {abs([sta::unit_scale time] / 1e-12 - 1) > 1e-6} {
   error "clock_skew: the constraints must set the time unit to ps"
 }
 
@@ -25,8 +25,9 @@ foreach lib [[ord::get_db] getLibs] {
 }
 
 # Latency is the late arrival of the rising edge, with the mode's derates.
-# Macros are listed apart and do not count for the skew. Each has a leaf buffer
-# of its own, and its clock arrival is timed against its own flops.
+# Macros are listed apart and do not count for the skew. The clock stage hangs
+# each on a buffer of its own beside the nearest register leaf, and the paths
+# to and from it are timed with that latency by the sign-off slack check.
 set registers {}
 set macros {}
 foreach pin [all_registers -clock_pins -edge_triggered] {

@@ -43,7 +43,6 @@ def read(path):
             if module is None:
                 raise NetlistError(f"{path}:{line}: endmodule without a module")
             if rest:
-                # endmodule of the one module is followed by nothing we know
                 raise NetlistError(f"{path}:{line}: a second module or stray text: {rest[:60]}")
             continue
         match = MODULE.match(statement)
