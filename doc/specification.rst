@@ -321,7 +321,8 @@ effect of each reset alone is tabled in the interface document.
 Scan
 ----
 
-Full scan uses the kit's ``SDFHx*`` flops in 16 chains of about 550 flops.
+Full scan uses the kit's ``SDFHx*`` flops in 16 chains of 788 flops each
+(12,604 flops in the base revision).
 They are swapped in after the floorplan and stitched by location after the
 first global placement, by scripts of the flow. The chains invert, because
 the scan flops have only an inverted output. ``scan_en`` opens every clock
@@ -397,3 +398,45 @@ setup uncertainty is 28 ps and the hold uncertainty 8 ps, with 5% on-chip
 variation, at SS (0.63 V, 100 C) for setup and at FF for hold. The SRAM
 macro has a typical view only, so it carries a 10% derate and its timing is
 an estimate.
+
+Targets
+-------
+
+Setup and hold are met in the functional and shift modes at SS (0.63 V,
+100 C) and FF, with 5% on-chip variation. These further targets are held by
+the project's own checks (``make own-checks``), since the sign-off command
+does not measure them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Target
+     - Limit
+     - Check
+   * - skew among the core-domain registers, every corner and mode
+     - 80 ps
+     - ``skew-check``
+   * - idle standard-cell power (clocks running, no requests) against the
+       full-load workload
+     - 15%
+     - ``idle-power-check``
+   * - SLVT cells among all standard cells
+     - 35%
+     - ``vt-check``
+   * - control outputs known after reset from an unknown state
+     - every one
+     - ``reset-x-check``
+   * - scan shift through every chain
+     - 16 chains, every flop
+     - ``scan-check``
+   * - starting utilization and outline
+     - 50%, 3:2
+     - ``layout-check``
+   * - request to first predicted record
+     - 32 cycles
+     - testbench figure ``latency_cycles``
+   * - interval between records
+     - 3 cycles
+     - testbench figure ``cycles_per_record``
+
