@@ -321,7 +321,7 @@ effect of each reset alone is tabled in the interface document.
 Scan
 ----
 
-Full scan uses the kit's ``SDFHx*`` flops in 16 chains of 788 flops each
+Full scan uses the kit's ``SDFHx*`` flops in 16 chains of 787 or 788 flops
 (12,604 flops in the base revision).
 They are swapped in after the floorplan and stitched by location after the
 first global placement, by scripts of the flow. The chains invert, because
