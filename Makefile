@@ -42,6 +42,7 @@ all: synth
 include tools/tools.mk
 -include flow/flow.mk
 include signoff/checks.mk
+-include flow/handoff.mk
 -include tests/unit/unit.mk
 
 # A stage reruns when the content of its inputs changes. Its stamp holds their sha256
@@ -131,3 +132,13 @@ ci:
 	@echo "ci: 7 passed, 0 failed"
 
 .PHONY: ci
+
+# every result from the committed files to GDS and the hand-off views, then
+# the sign-off command and the project's own checks
+signoff:
+	$(MAKE) synth layout-final layout-gds layout-images handoff
+	signoff run signoff/jpp_slice.toml -D revision=$(REVISION) -j $(SIGNOFF_JOBS) --out build/signoff/$(REVISION)
+	$(MAKE) own-checks
+
+.PHONY: signoff
+
