@@ -5,6 +5,7 @@ import argparse
 import filecmp
 import sys
 import tempfile
+from fractions import Fraction
 from pathlib import Path
 
 import jpp_model as m
@@ -259,6 +260,674 @@ IMAGE_B_EDGES = {
 }
 
 
+# corner records of image b
+
+# Each crafted dimension puts one sum or product of the lane on a corner at
+# request 0. The derivatives that the corner does not use are zero, and the
+# velocity or acceleration word of the dimension cancels the leading bits of
+# the sum behind it, so that a change in the last bit of a 32-bit sum still
+# reaches the binary32 output.
+
+CORNER_SEED = 0x434F524E4552
+CORNER_TIME_BASE = REQUESTS[0][1]
+CORNER_ENTRIES = [entry for entry in range(8, ENTRIES) if entry not in IMAGE_B_EDGES]
+
+DERIVATIVES = "vajsc"
+
+# derivative, coefficient order and width of each term
+TERMS = {
+    "T1": ("v", 1, 32), "T2": ("a", 2, 28), "T3": ("j", 3, 24),
+    "T4": ("s", 4, 20), "T5": ("c", 5, 16),
+    "U1": ("a", 1, 32), "U2": ("j", 2, 28), "U3": ("s", 3, 24),
+    "U4": ("c", 4, 20),
+    "V1": ("j", 1, 32), "V2": ("s", 2, 28), "V3": ("c", 3, 24),
+}
+
+# each sum as (x, y), in the order of the specification
+SUMS = {
+    "T23": ("T2", "T3"), "T45": ("T4", "T5"), "U12": ("U1", "U2"),
+    "U34": ("U3", "U4"), "V23": ("V2", "V3"),
+    "T2345": ("T23", "T45"), "U1234": ("U12", "U34"), "V123": ("V1", "V23"),
+    "P": ("T1", "T2345"), "Vs": ("v", "U1234"), "As": ("a", "V123"),
+}
+
+CHAINS = {
+    "P": ("T1", "T2", "T3", "T4", "T5", "T23", "T45", "T2345", "P"),
+    "Vs": ("U1", "U2", "U3", "U4", "U12", "U34", "U1234", "Vs"),
+    "As": ("V1", "V2", "V3", "V23", "V123", "As"),
+}
+CANCELLING = {"Vs": "v", "As": "a"}
+
+# Exponents of the larger operand. The position increment keeps every bit of
+# a sum from 2^31 up, and the binary32 outputs stay normal.
+WINDOWS = {"P": (31, 64), "Vs": (-100, 128), "As": (-100, 128)}
+
+# trailing ones of the lower exponent when the two are one apart (12 is -1)
+CARRY_LENGTHS = (0, 1, 2, 3, 4, 5, 6, 7, 12)
+
+FAR_DISTANCES = (64, 65, 96, 128, 256)
+
+TRIES = 400
+DIFFERENCE_TRIES = {"near": 16, "sticky": 6, "far": 12, "round": 12, "carry": 3000,
+                    "tie": 200}
+LOOKAHEAD = 12
+LOOKAHEAD_TRIES = 200
+
+
+def chain_of(node):
+    return next(name for name, members in CHAINS.items() if node in members)
+
+
+def leaves(node):
+    if node in SUMS:
+        return leaves(SUMS[node][0]) + leaves(SUMS[node][1])
+    return [node]
+
+
+def leaf_shape(leaf):
+    return TERMS.get(leaf, (leaf, 0, 24))
+
+
+def padding(node):
+    return 0 if node in SUMS else 32 - leaf_shape(node)[2]
+
+
+def trailing_zeros(f):
+    # in the 32-bit frame of the adders
+    return (f.mantissa & -f.mantissa).bit_length() - 1 + 32 - m.width_of(f)
+
+
+def binade(x):
+    exponent = abs(x.numerator).bit_length() - x.denominator.bit_length()
+    return exponent - 1 if abs(x) < Fraction(2) ** exponent else exponent
+
+
+def pick(rng, choices):
+    return choices[rng.between(0, len(choices) - 1)]
+
+
+# derivative words for wanted terms
+
+def leaf_term(leaf, word, k):
+    derivative, order, width = leaf_shape(leaf)
+    f = m.decode32(word)[0]
+    return f if order == 0 else m.multiply(f, k[order - 1], width)
+
+
+def leaf_at(leaf, exponent, sign, mantissa, k):
+    derivative, order, width = leaf_shape(leaf)
+    shift = 0 if order == 0 else k[order - 1].exponent
+    for field_exponent in (exponent - shift, exponent - shift - 1):
+        if -126 <= field_exponent <= 127:
+            word = fp32(sign, field_exponent, mantissa)
+            term = leaf_term(leaf, word, k)
+            if term.exponent == exponent:
+                return {derivative: word}, term
+    return None
+
+
+def leaves_near(leaf, target, k):
+    derivative, order, width = leaf_shape(leaf)
+    wanted = m.rne(target if order == 0 else target / m.value(k[order - 1]), 24)
+    found = []
+    for step in (-1, 0, 1):
+        mantissa = wanted.mantissa + step
+        if (1 << 23) <= mantissa < (1 << 24) and -126 <= wanted.exponent <= 127:
+            word = fp32(wanted.sign, wanted.exponent, mantissa)
+            found.append(({derivative: word}, leaf_term(leaf, word, k)))
+    return found
+
+
+def operand_near(node, target, k, rng, padding_limit=32):
+    choices = [leaf for leaf in leaves(node) if padding(leaf) <= padding_limit]
+    return leaves_near(pick(rng, choices or leaves(node)), target, k)
+
+
+def random_operand(node, exponent, sign, k, rng, two=False):
+    choices = leaves(node)
+    leaf = pick(rng, choices)
+    first = leaf_at(leaf, exponent, sign, (1 << 23) | rng.bits(23), k)
+    if first is None or not two or len(choices) < 2:
+        return first
+    others = [other for other in choices if leaf_shape(other)[0] != leaf_shape(leaf)[0]]
+    second = leaf_at(pick(rng, others), exponent - rng.between(1, 30), rng.bits(1),
+                     (1 << 23) | rng.bits(23), k)
+    if second is None:
+        return None
+    total = m.add(first[1], second[1])
+    if total.zero or total.exponent != exponent:
+        return None
+    return {**first[0], **second[0]}, total
+
+
+def operand_with_trailing(node, exponent, trailing, sign, k, rng, byte_at=None):
+    fitting = [leaf for leaf in leaves(node) if padding(leaf) <= trailing]
+    if fitting:
+        leaf = pick(rng, fitting)
+        width = leaf_shape(leaf)[2]
+        frame = 1 << 31 | rng.bits(31) & -(2 << trailing) | 1 << trailing
+        # a byte next to one half, for a sum that the binary32 packing rounds
+        if byte_at is not None and trailing < byte_at <= 24:
+            byte = pick(rng, (0x7F, 0x80, 0x81))
+            frame = frame & ~(0xFF << byte_at) | byte << byte_at | 1 << 31
+        target = Fraction(frame >> (32 - width)) * Fraction(2) ** (exponent - width + 1)
+        for choice in leaves_near(leaf, -target if sign else target, k):
+            if abs(m.value(choice[1])) == target:
+                return choice
+        return None
+
+    # No term is wide enough, so a second, smaller one sets the lowest bit.
+    first = random_operand(node, exponent, sign, k, rng)
+    if first is None:
+        return None
+    (derivative,) = first[0]
+    others = [leaf for leaf in leaves(node) if leaf_shape(leaf)[0] != derivative]
+    other = pick(rng, others)
+    width = leaf_shape(other)[2]
+    second = leaf_at(other, exponent - 31 + trailing + width - 1, rng.bits(1),
+                     (1 << 23) | rng.bits(23), k)
+    if second is None:
+        return None
+    (word,) = second[0].values()
+    low = (second[1].mantissa & -second[1].mantissa).bit_length() - 1
+    second = leaf_at(other, second[1].exponent - low, second[1].sign,
+                     m.decode32(word)[0].mantissa, k)
+    if second is None:
+        return None
+    total = m.add(first[1], second[1])
+    if total.zero or total.exponent != exponent or trailing_zeros(total) != trailing:
+        return None
+    return {**first[0], **second[0]}, total
+
+
+# one dimension of the lane
+
+def lane_nodes(words, k, changed=None):
+    changed = changed or {}
+    nodes = {d: m.decode32(words.get(d, 0))[0] for d in DERIVATIVES}
+    for name, (derivative, order, width) in TERMS.items():
+        nodes[name] = changed[name] if name in changed else m.multiply(
+            nodes[derivative], k[order - 1], width)
+    for name, (x, y) in SUMS.items():
+        nodes[name] = changed[name] if name in changed else m.add(nodes[x], nodes[y])
+    return nodes
+
+
+def lane_outputs(nodes):
+    return (m.round_to_integer(nodes["P"]) & m.MASK64, m.pack32(nodes["Vs"]),
+            m.pack32(nodes["As"]))
+
+
+def cancel_leading_bits(words, chain, k):
+    derivative = CANCELLING.get(chain)
+    if derivative is None or derivative in words:
+        return
+    inner = lane_nodes(words, k)[SUMS[chain][1]]
+    if not inner.zero:
+        r = m.rne(-m.value(inner), 24)
+        if -126 <= r.exponent <= 127:
+            words[derivative] = fp32(r.sign, r.exponent, r.mantissa)
+
+
+def finish(words, node, changed, k):
+    """Keep the corner only if a changed value of node reaches an output."""
+    cancel_leading_bits(words, chain_of(node), k)
+    wrong = lane_outputs(lane_nodes(words, k, {node: changed}))
+    return None if lane_outputs(lane_nodes(words, k)) == wrong else words
+
+
+# near path: opposite signs, exponents at most one apart, leading bits lost
+
+def near_shape(x, y):
+    if x.zero or y.zero or x.sign == y.sign or abs(x.exponent - y.exponent) > 1:
+        return None
+    above = x.exponent - y.exponent
+    total = m.value(x) + m.value(y)
+    if total == 0:
+        return above, None
+    count = max(x.exponent, y.exponent) - abs(above) - binade(total)
+    return (above, count) if count >= 0 else None
+
+
+def lower_exponents(adder, above, length):
+    # a derivative word itself can't be the upper operand above 2^127
+    low, high = WINDOWS[chain_of(adder)]
+    if SUMS[adder][0 if above > 0 else 1] in CANCELLING.values():
+        high = min(high, 127)
+    period = 1 << min(length + 1, 12)
+    ones = (1 << length) - 1 if length < 12 else -1
+    return list(range(low + (ones - low) % period, high, period))
+
+
+def retune(nodes, pair, words, residual, k, rng):
+    # a small term added to one operand moves the sum onto residual
+    for side in (0, 1) if rng.bits(1) else (1, 0):
+        spare = [leaf for leaf in leaves(nodes[side]) if leaf_shape(leaf)[0] not in words]
+        if not spare:
+            continue
+        change = residual - m.value(pair[0]) - m.value(pair[1])
+        for extra in leaves_near(pick(rng, spare), change, k):
+            moved = m.add(pair[side], extra[1])
+            if not moved.zero:
+                pair = (moved, pair[1]) if side == 0 else (pair[0], moved)
+                return pair, {**words, **extra[0]}
+    return pair, words
+
+
+def on_corner(pair, exponents, above, count):
+    return ((pair[0].exponent, pair[1].exponent) == exponents
+            and near_shape(*pair) == (above, count))
+
+
+def near_corner(adder, above, count, length, k, rng, tries=TRIES):
+    nodes = SUMS[adder]
+    low, high = WINDOWS[chain_of(adder)]
+    if above:
+        choices = lower_exponents(adder, above, length)
+        if not choices:
+            return None
+        big = pick(rng, choices) + 1
+    else:
+        big = rng.between(low, high)
+    exponents = (big - (above < 0), big - (above > 0))
+    top = 0 if above >= 0 else 1
+    limit = 32 if count is None else 31 - count
+    scale = Fraction(2) ** big
+    for _ in range(tries):
+        # With the exponents one apart, the upper operand sits just above a
+        # power of two, or no leading bit is lost.
+        sign = -1 if rng.bits(1) else 1
+        residual = 0
+        upper = Fraction((1 << 31) | rng.bits(31), 1 << 31) * scale
+        if count is not None:
+            residual = Fraction((1 << 40) | rng.bits(40), 1 << 40) * scale
+            residual /= 2 ** (abs(above) + count)
+            if above:
+                upper = scale + Fraction(rng.bits(40), 1 << 40) * residual
+            elif rng.bits(1):
+                residual = -residual
+        first = operand_near(nodes[top], sign * upper, k, rng, limit)
+        if not first:
+            continue
+        free = pick(rng, first)
+        target = sign * residual - m.value(free[1])
+        for matched in operand_near(nodes[1 - top], target, k, rng, limit):
+            pair = (free[1], matched[1]) if top == 0 else (matched[1], free[1])
+            words = {**free[0], **matched[0]}
+            if matched[1].zero:
+                continue
+            if not on_corner(pair, exponents, above, count):
+                grid = Fraction(2) ** (big - abs(above) - 31)
+                wanted = round(sign * residual / grid) * grid
+                pair, words = retune(nodes, pair, words, wanted, k, rng)
+                if not on_corner(pair, exponents, above, count):
+                    continue
+            total = m.add(*pair)
+            wrong = m.Float(0, 0, 0, 1 << 31) if total.zero else m.halve(total)
+            words = finish(words, adder, wrong, k)
+            if words is not None:
+                return words
+    return None
+
+
+# far path: the lowest bit of the smaller operand two or three places below
+# the guard bits, so that the rounding turns on the sticky bit alone
+
+def sticky_changed(big, small):
+    # the sum with the sticky bit of an adder with two guard bits flipped
+    unit = Fraction(2) ** (big.exponent - 34)
+    magnitude = abs(m.value(small))
+    aligned = (magnitude // (2 * unit)) * 2 * unit
+    changed = aligned if magnitude != aligned else aligned + unit
+    return m.rne(m.value(big) + (-changed if small.sign else changed), 32)
+
+
+def sticky_corner(adder, side, trailing, k, rng, tries=TRIES):
+    nodes = SUMS[adder]
+    distance = trailing + 3 if trailing % 2 == 0 else trailing + 2
+    low, high = WINDOWS[chain_of(adder)]
+    for attempt in range(tries):
+        big_exponent = rng.between(low, high)
+        normalizing = attempt % 3 == 2
+        byte_at = distance - normalizing if adder in CANCELLING else None
+        small = operand_with_trailing(nodes[side], big_exponent - distance, trailing,
+                                      rng.bits(1), k, rng, byte_at)
+        if small is None:
+            continue
+
+        # Every third try subtracts from just above a power of two, so that the
+        # sum loses its leading bit and the rounding moves one place down.
+        if normalizing:
+            upper = Fraction(rng.bits(40), 1 << 40) * abs(m.value(small[1]))
+            upper += Fraction(2) ** big_exponent
+            choices = operand_near(nodes[1 - side], upper if small[1].sign else -upper,
+                                   k, rng)
+            big = pick(rng, choices) if choices else None
+        else:
+            big = random_operand(nodes[1 - side], big_exponent, rng.bits(1), k, rng,
+                                 nodes[1 - side] in SUMS and rng.bits(1))
+        if big is None or big[1].zero or big[1].exponent != big_exponent:
+            continue
+        changed = sticky_changed(big[1], small[1])
+        if changed != m.add(small[1], big[1]):
+            words = finish({**small[0], **big[0]}, adder, changed, k)
+            if words is not None:
+                return words
+    return None
+
+
+# far path: exponents 64 or more apart, where a distance cut to its low bits
+# would bring the smaller operand back
+
+def far_corner(adder, side, distance, k, rng, tries=TRIES):
+    nodes = SUMS[adder]
+    low, high = WINDOWS[chain_of(adder)]
+    for _ in range(tries // 10):
+        big_exponent = rng.between(low, high)
+        big = random_operand(nodes[side], big_exponent, rng.bits(1), k, rng)
+        small = random_operand(nodes[1 - side], big_exponent - distance, rng.bits(1),
+                               k, rng)
+        if big is None or small is None:
+            continue
+        lifted = m.value(small[1]) * Fraction(2) ** (distance - distance % 64)
+        wrong = m.rne(m.value(big[1]) + lifted, 32)
+        words = finish({**small[0], **big[0]}, adder, wrong, k)
+        if words is not None:
+            return words
+    return None
+
+
+# far-path sums whose rounding carries out of the mantissa, in an addition
+# and in a subtraction from a power of two that loses the leading bit
+
+def rounding_carry_corner(adder, branch, k, rng, tries=TRIES):
+    nodes = SUMS[adder]
+    low, high = WINDOWS[chain_of(adder)]
+    for _ in range(tries):
+        side = rng.bits(1)
+        big_exponent = rng.between(low, high - 2)
+        distance = rng.between(10, 30) if branch == "add" else rng.between(34, 40)
+        scale = Fraction(2) ** big_exponent
+        sign = -1 if rng.bits(1) else 1
+        if branch == "normalize":
+            choices = operand_near(nodes[side], sign * scale, k, rng)
+        else:
+            fraction = 1 - Fraction((1 << 20) | rng.bits(20), 1 << (21 + distance))
+            choices = operand_near(nodes[side], sign * scale * 2 * fraction, k, rng)
+        if not choices:
+            continue
+        big = pick(rng, choices)
+        if big[1].zero or big[1].exponent != big_exponent:
+            continue
+
+        # the smaller operand puts the sum less than half a unit below the next
+        # power of two
+        top = scale * (2 if branch == "add" else 1)
+        below = Fraction(rng.bits(20) + 1, 1 << 20) * top / 2 ** 34
+        target = sign * (top - below) - m.value(big[1])
+        small_choices = operand_near(nodes[1 - side], target, k, rng)
+        if not small_choices:
+            continue
+        small = pick(rng, small_choices)
+        if small[1].zero or big[1].exponent - small[1].exponent != distance:
+            continue
+        pair = (big[1], small[1]) if side == 0 else (small[1], big[1])
+        total = m.add(*pair)
+        exact = m.value(big[1]) + m.value(small[1])
+        if total.mantissa != 1 << 31 or m.value(total) == exact:
+            continue
+        words = finish({**big[0], **small[0]}, adder, m.halve(total), k)
+        if words is not None:
+            return words
+    return None
+
+
+# products whose rounding carries out of the mantissa
+
+def carry_corner(term, k, rng, tries=TRIES):
+    derivative, order, width = TERMS[term]
+    coefficient = k[order - 1]
+    length = 23 + m.width_of(coefficient)
+    lowest = (1 << length) - (1 << (length - width - 1))
+    mantissa = -(-lowest // coefficient.mantissa)
+    if mantissa >= 1 << 24 or mantissa * coefficient.mantissa >= 1 << length:
+        return None
+    low, high = WINDOWS[chain_of(term)]
+    for _ in range(10):
+        found = leaf_at(term, rng.between(low, high), rng.bits(1), mantissa, k)
+        if found is None or found[1].mantissa != 1 << (width - 1):
+            continue
+        words, product = found
+        kept = m.Float(0, product.sign, product.exponent - 1, (1 << width) - 1)
+        words = finish(dict(words), term, kept, k)
+        if words is not None:
+            return words
+    return None
+
+
+# products that lie exactly on a tie, or on a tie plus their lowest bit
+
+def tie_mantissa(coefficient, width, variant, rng):
+    low_zeros = (coefficient.mantissa & -coefficient.mantissa).bit_length() - 1
+    length = 23 + m.width_of(coefficient) + rng.bits(1)
+    dropped = length - width
+    if variant == "above":
+        # an odd derivative mantissa, whose product drops the bits 1, 0...0, 1
+        if dropped - low_zeros < 2:
+            return None
+        modulus = 1 << (dropped - low_zeros)
+        inverse = pow(coefficient.mantissa >> low_zeros, -1, modulus)
+        residue = (1 + (modulus >> 1)) * inverse
+        first = -(-((1 << 23) - residue % modulus) // modulus)
+        last = ((1 << 24) - 1 - residue % modulus) // modulus
+        if first > last:
+            return None
+        mantissa = residue % modulus + rng.between(first, last) * modulus
+    else:
+        shift = dropped - 1 - low_zeros
+        if not 0 <= shift <= 23:
+            return None
+        mantissa = ((1 << (23 - shift)) | rng.bits(23 - shift) | 1) << shift
+    product = mantissa * coefficient.mantissa
+    kept = product >> dropped
+    if product.bit_length() != length or variant == "odd" and not kept & 1 \
+            or variant == "even" and kept & 1:
+        return None
+    return mantissa
+
+
+def tie_corner(term, variant, k, rng, tries=TRIES):
+    derivative, order, width = TERMS[term]
+    low, high = WINDOWS[chain_of(term)]
+    for _ in range(tries // 10):
+        mantissa = tie_mantissa(k[order - 1], width, variant, rng)
+        if mantissa is None:
+            continue
+        found = leaf_at(term, rng.between(low, high), rng.bits(1), mantissa, k)
+        if found is None or found[1].mantissa == 1 << (width - 1):
+            continue
+        words, product = found
+
+        # the product rounded the other way
+        step = 1 if variant == "even" else -1
+        other = m.Float(0, product.sign, product.exponent, product.mantissa + step)
+        words = finish(dict(words), term, other, k)
+        if words is not None:
+            return words
+    return None
+
+
+# coefficients of the step unit that lie exactly on a tie
+
+# product, its operands and width, and the derivatives whose terms carry it
+STEP_PRODUCTS = {"c2": ("c1", "c1", 28, "jsa"), "c3": ("c2", "g3", 24, "jsc"),
+                 "c4": ("c2", "g4", 20, "sc"), "c5": ("c3", "g5", 16, "c")}
+
+# dt is an odd number below 2^15 times 2^20, so that its products have few
+# bits and can end exactly on a tie
+STEP_ODD_LIMIT = 1 << 15
+STEP_SHIFT = 20
+
+
+def step_ties():
+    found = {}
+    for odd in range(1, STEP_ODD_LIMIT, 2):
+        k = m.coefficients(odd << STEP_SHIFT, CORNER_TIME_BASE)
+        for name, (x, y, width, _) in STEP_PRODUCTS.items():
+            product = getattr(k, x).mantissa * getattr(k, y).mantissa
+            dropped = product.bit_length() - width
+            if product & ((1 << dropped) - 1) == 1 << (dropped - 1):
+                parity = "odd" if product >> dropped & 1 else "even"
+                found.setdefault((name, parity), odd << STEP_SHIFT)
+    return found
+
+
+def step_corner(name, parity, d, rng):
+    k = request_coefficients(d)
+    index = int(name[1]) - 1
+    wrong = list(k)
+    step = 1 if parity == "even" else -1
+    wrong[index] = m.Float(0, k[index].sign, k[index].exponent, k[index].mantissa + step)
+
+    # a power of two in one derivative, with both binary32 sums cancelled
+    dimensions = []
+    for derivative in STEP_PRODUCTS[name][3]:
+        for _ in range(40):
+            words = {derivative: fp32(rng.bits(1), rng.between(-126, 127))}
+            cancel_leading_bits(words, "As", k)
+            cancel_leading_bits(words, "Vs", k)
+            changed = lane_outputs(lane_nodes(words, wrong))
+            if lane_outputs(lane_nodes(words, k)) != changed:
+                dimensions.append(words)
+                break
+    return dimensions
+
+
+SOLVERS = {"near": near_corner, "sticky": sticky_corner, "far": far_corner,
+           "round": rounding_carry_corner, "carry": carry_corner, "tie": tie_corner}
+
+
+def corner_list():
+    corners = []
+    for index, (adder, (x, y)) in enumerate(SUMS.items()):
+        # One case for each count of leading zeros, with the exponents equal or
+        # one apart in turn, and the one-apart cases over every carry length.
+        # One apart, the sum is at least one unit of the lower operand.
+        def reach(above):
+            if above == 0:
+                return 31 - min(padding(x), padding(y))
+            return 31 - padding(y if above > 0 else x)
+        lengths = {above: [length for length in CARRY_LENGTHS
+                           if lower_exponents(adder, above, length)] for above in (1, -1)}
+        turns = {1: 0, -1: 0}
+        corners.append(("near", adder, 0, None, 0))
+        for count in range(32):
+            wanted = (0, 1, -1)[count % 3] if count else (1, -1)[index % 2]
+            options = [above for above in (wanted, 1, -1, 0)
+                       if count <= reach(above) and (above or count)]
+            if not options:
+                continue
+            above = options[0]
+            length = 0
+            if above:
+                length = lengths[above][turns[above] % len(lengths[above])]
+                turns[above] += 1
+            corners.append(("near", adder, above, count, length))
+    for adder, nodes in SUMS.items():
+        for side in (0, 1):
+            for trailing in range(padding(nodes[side]), 32):
+                corners.append(("sticky", adder, side, trailing))
+    for adder in SUMS:
+        for side in (0, 1):
+            for distance in FAR_DISTANCES:
+                corners.append(("far", adder, side, distance))
+        for branch in ("add", "normalize"):
+            corners.append(("round", adder, branch))
+    for term in TERMS:
+        corners.append(("carry", term))
+        for variant in ("even", "odd", "above"):
+            corners.append(("tie", term, variant))
+    for name in STEP_PRODUCTS:
+        for parity in ("even", "odd"):
+            corners.append(("step", name, parity))
+    return corners
+
+
+def draw_difference(rng):
+    # dt with many bits, a power of two, a few bits, or small
+    kind = rng.between(0, 3)
+    if kind == 0:
+        d = rng.between(1 << 16, 1 << 40)
+    elif kind == 1:
+        d = 1 << rng.between(0, 56)
+    elif kind == 2:
+        d = (1 << rng.between(10, 50)) | rng.between(1, 1023)
+    else:
+        d = rng.between(1, 1 << 12)
+    return -d if rng.bits(1) else d
+
+
+def request_coefficients(d):
+    return m.coefficients(d, CORNER_TIME_BASE)[:5]
+
+
+def corner_records(rng):
+    """(d, words of each crafted dimension) for the free entries of image b,
+    and the corners left out."""
+    pending = corner_list()
+    records = []
+    missed = []
+    ties = step_ties()
+    while pending and len(records) < len(CORNER_ENTRIES):
+        corner = pending.pop(0)
+        if corner[0] == "step":
+            d = ties.get(corner[1:])
+            dimensions = [] if d is None else step_corner(*corner[1:], d, rng)
+            if dimensions:
+                records.append((d, dimensions))
+            else:
+                missed.append(corner)
+            continue
+
+        for _ in range(DIFFERENCE_TRIES[corner[0]]):
+            d = draw_difference(rng)
+            k = request_coefficients(d)
+            words = SOLVERS[corner[0]](*corner[1:], k, rng)
+            if words is not None:
+                break
+        else:
+            missed.append(corner)
+            continue
+
+        # later corners that the same d allows fill the other dimensions
+        dimensions = [words]
+        for other in [later for later in pending[:LOOKAHEAD] if later[0] in SOLVERS]:
+            if len(dimensions) == 3:
+                break
+            words = SOLVERS[other[0]](*other[1:], k, rng, LOOKAHEAD_TRIES)
+            if words is not None:
+                dimensions.append(words)
+                pending.remove(other)
+        records.append((d, dimensions))
+    return records, missed + pending
+
+
+def craft(particle, d, dimensions):
+    particle.t_j = (T0 - d) & m.MASK64
+    for t, words in enumerate(dimensions):
+        particle.derivatives[t] = [words.get(name, 0) for name in DERIVATIVES]
+
+    # the lane above must agree with the model
+    k = m.coefficients(d, CORNER_TIME_BASE)
+    thirds = m.thirds_of(particle.record())
+    for t, words in enumerate(dimensions):
+        increment, velocity, acceleration = lane_outputs(lane_nodes(words, k[:5]))
+        lane = m.predict_lane(thirds[t], k)
+        if (lane.position, lane.velocity, lane.acceleration) != (
+                (particle.position[t] + increment) & m.MASK64, velocity, acceleration):
+            raise RuntimeError("corner lane disagrees with the model at d = %d" % d)
+
+
 def image_a(rng):
     particles = [realistic(rng) for _ in range(ENTRIES)]
     for index, edit in enumerate(IMAGE_A_EDGES):
@@ -272,7 +941,10 @@ def image_b(rng):
     particles = [realistic(rng) for _ in range(ENTRIES)]
     for entry, edit in IMAGE_B_EDGES.items():
         edit(particles[entry])
-    return [p.record() for p in particles]
+    corners, missed = corner_records(SplitMix64(CORNER_SEED))
+    for entry, (d, dimensions) in zip(CORNER_ENTRIES, corners):
+        craft(particles[entry], d, dimensions)
+    return [p.record() for p in particles], len(corners), missed
 
 
 def requests():
@@ -294,7 +966,8 @@ def write_hex(path, values, digits):
 
 def generate(folder):
     rng = SplitMix64(SEED)
-    images = {"a": image_a(rng), "b": image_b(rng)}
+    images = {"a": image_a(rng)}
+    images["b"], crafted, missed = image_b(rng)
     request_list = requests()
     folder = Path(folder)
     expected_lines = 0
@@ -328,13 +1001,13 @@ def generate(folder):
                 mixed.append(m.predict(rec, t_sys, tb, revision))
     expected_lines += write_hex(folder / "expected_mixed.hex", mixed, 128)
 
-    return 2 * ENTRIES, len(request_list), expected_lines
+    return (2 * ENTRIES, len(request_list), expected_lines), (crafted, missed)
 
 
 def check(folder):
     folder = Path(folder)
     with tempfile.TemporaryDirectory() as scratch:
-        counts = generate(scratch)
+        counts, corners = generate(scratch)
         fresh = sorted(path.name for path in Path(scratch).glob("*.hex"))
         committed = sorted(path.name for path in folder.glob("*.hex"))
         problems = ["missing " + name for name in fresh if name not in committed]
@@ -345,7 +1018,18 @@ def check(folder):
                                          shallow=False)]
     for problem in problems:
         print("gen_vectors: %s: %s" % (folder, problem), file=sys.stderr)
-    return counts, not problems
+    return counts, corners, not problems
+
+
+def report(counts, corners, verdict, folder, listing):
+    crafted, missed = corners
+    print("%d records, %d requests, %d expected lines: %s %s"
+          % (*counts, verdict, folder))
+    print("%d crafted records in image b, %d corners out of reach%s"
+          % (crafted, len(missed), ":" if listing and missed else ""))
+    if listing:
+        for corner in missed:
+            print("  " + " ".join(str(part) for part in corner))
 
 
 def main():
@@ -354,19 +1038,19 @@ def main():
                         help="folder to write or check (default tests/cases)")
     parser.add_argument("--check", action="store_true",
                         help="regenerate into a temporary folder and compare")
+    parser.add_argument("--corners", action="store_true",
+                        help="list the corners that no crafted record reaches")
     arguments = parser.parse_args()
 
     if arguments.check:
-        (records, request_count, lines), same = check(arguments.out)
-        verdict = "match" if same else "DIFFER from"
-        print("%d records, %d requests, %d expected lines: files %s %s"
-              % (records, request_count, lines, verdict, arguments.out))
+        counts, corners, same = check(arguments.out)
+        report(counts, corners, "files match" if same else "files DIFFER from",
+               arguments.out, arguments.corners)
         return 0 if same else 1
 
     Path(arguments.out).mkdir(parents=True, exist_ok=True)
-    records, request_count, lines = generate(arguments.out)
-    print("%d records, %d requests, %d expected lines written to %s"
-          % (records, request_count, lines, arguments.out))
+    counts, corners = generate(arguments.out)
+    report(counts, corners, "written to", arguments.out, arguments.corners)
     return 0
 
 
