@@ -399,6 +399,17 @@ variation, at SS (0.63 V, 100 C) for setup and at FF for hold. The SRAM
 macro has a typical view only, so it carries a 10% derate and its timing is
 an estimate.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 65d08c6, the last change of ``rtl/`` in the
+base revision. From there, an RTL change needs a reason from a report, a
+review or a failing test. The outline is fixed with it: a die of 282.096 x
+187.920 um (53,011 um²) and a core of 277.776 x 183.600 um at (2.16, 2.16),
+derived at 50% starting utilization from 11,460 um² of standard cells after
+the scan swap. The final revision is built in the same outline, pins, macro
+placement and power grid.
+
 Targets
 -------
 
