@@ -41,3 +41,16 @@ the 47 ps (5% of the period) that the placement target allows.
 
 In the first layout run the standard cells took 11,460 um² after the scan swap, which at 50%
 starting utilization sets the core to 277.776 by 183.600 um.
+
+Final revision, estimated at freeze
+-----------------------------------
+
+The final revision, synthesized from the same frozen RTL with its revision
+package (``make synth REVISION=final``), has 81,031 cells and 13,635 flops,
+and 11,615 um² of cell area by Liberty against the base's 10,542, 10.2% more.
+Scaled from the base's 11,460 um² after the scan swap, it needs about
+12,630 um² in the frozen core's 22,990 um² of free area: a starting
+utilization of about 55%, against the plan's 54%. The base placement's
+region densities (channel X 49%, centre 55%, channel Z 47%, band 57% in run
+``base_run1``) scaled alike give about 54%, 60%, 51% and 63% for the final
+revision. These are estimates from synthesis areas, not a placement.
