@@ -11,6 +11,12 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # The gates stand beside the clk pin, so that the ungated part of the tree
 # stays short. The control gate comes first, nearest the west pins, and the
 # datapath gates follow east of it in a row.
+#
+# The refill gate is the exception. Its enable comes from the refill_valid
+# pin on the north edge with a port budget counted from the mean register
+# arrival, which left no time for the wire down to the root (-127 ps after
+# the tree). It stands under that pin instead, among its own registers, and
+# its later clock there adds to the gating check.
 set clock_pin [$block findBTerm clk]
 lassign [$clock_pin getFirstPinLocation] found pin_x pin_y
 if {!$found} {
@@ -29,6 +35,17 @@ if {[llength $gates] != 6} {
 set x [expr {[[$block getCoreArea] xMin] + 2 * $dbu}]
 foreach gate [lsort -index 0 -integer $gates] {
   set inst [lindex $gate 2]
+  if {[string match $refill_gate_name [lindex $gate 1]]} {
+    set enable_pin [$block findBTerm $refill_gate_pin]
+    lassign [$enable_pin getFirstPinLocation] found enable_x enable_y
+    if {!$found} {
+      error "clock: the $refill_gate_pin pin is not placed"
+    }
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    $inst setLocation $enable_x [expr {[[$block getCoreArea] yMax] - 2 * $row_height}]
+    $inst setPlacementStatus PLACED
+    continue
+  }
   $inst setLocation $x $pin_y
   $inst setPlacementStatus PLACED
   set x [expr {$x + [[$inst getMaster] getWidth] + $dbu / 2}]
@@ -131,10 +148,9 @@ global_connect
 detailed_placement
 
 # Port budgets count from the mean register arrival, which exists only now.
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set ::clock_tree_built 1
+read_budgets
 report_clock_skew -digits 1
 report_stage "clock tree"
 

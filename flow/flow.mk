@@ -9,11 +9,16 @@ LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC ?= $(SDC_FLOW)
 LAYOUT_COMMON := flow/setup.tcl flow/settings.tcl $(SDC_FILES)
 
+LAYOUT_ACTIVITY_DIR := $(LAYOUT_BUILD)/activity
+LAYOUT_ACTIVITY := $(LAYOUT_ACTIVITY_DIR)/workload.vcd
+
 LAYOUT_ENV = FLOW_DIR=$(abspath flow) \
 	LAYOUT_DIR=$(abspath $(LAYOUT_BUILD)) \
 	PLATFORM_DIR=$(PLATFORM_DIR) \
 	LAYOUT_SDC=$(abspath $(LAYOUT_SDC)) \
-	NETLIST=$(abspath $(LAYOUT_NETLIST))
+	NETLIST=$(abspath $(LAYOUT_NETLIST)) \
+	LAYOUT_ACTIVITY=$(abspath $(LAYOUT_ACTIVITY)) \
+	LAYOUT_ACTIVITY_LOG=$(abspath $(LAYOUT_ACTIVITY_DIR)/workload.log)
 
 # Each stage has a stamp of its script, the shared files and the tool's version.
 $(LAYOUT_BUILD)/stamps/%.sha256: FORCE
@@ -33,7 +38,22 @@ $(eval $(call layout_stage,5_scan_stitch,scan_stitch,$(LAYOUT_BUILD)/4_place_glo
 $(eval $(call layout_stage,6_place,placement,$(LAYOUT_BUILD)/5_scan_stitch.odb))
 $(eval $(call layout_stage,7_clock,clock,$(LAYOUT_BUILD)/6_place.odb))
 $(eval $(call layout_stage,8_route,route,$(LAYOUT_BUILD)/7_clock.odb))
-$(eval $(call layout_stage,9_final,finish,$(LAYOUT_BUILD)/8_route.odb))
+$(eval $(call layout_stage,9_final,finish,$(LAYOUT_BUILD)/8_route.odb $(LAYOUT_ACTIVITY)))
+
+# Workload activity for the drop analysis, from the testbench's workload run on
+# the routed netlist at the design's period
+WORKLOAD_PERIOD_NS := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(DESIGN_FILE))
+WORKLOAD_FILES := $(LAYOUT_BUILD)/8_route.v $(LAYOUT_ACTIVITY_DIR)/cells.v \
+	tb/models/fakeram7_64x256.sv scripts/activity_dump.sv tb/jpp_slice_tb.sv
+
+$(LAYOUT_BUILD)/8_route.v: $(LAYOUT_BUILD)/8_route.odb
+
+$(LAYOUT_ACTIVITY_DIR)/cells.v: scripts/cell_models.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/cell_models.py --models $(PLATFORM_DIR)/verilog/stdcell --output $@
+
+$(LAYOUT_ACTIVITY): $(WORKLOAD_FILES)
+	$(call simulate_workload,$(LAYOUT_ACTIVITY_DIR)/workload.log,$@,$(WORKLOAD_FILES))
 
 $(LAYOUT_BUILD)/9_final.def $(LAYOUT_BUILD)/9_final.v: $(LAYOUT_BUILD)/9_final.odb
 
@@ -72,6 +92,7 @@ layout-final: $(LAYOUT_BUILD)/9_final.odb
 layout-gds: $(LAYOUT_BUILD)/jpp_slice.gds
 layout-images: $(LAYOUT_BUILD)/images/6_place.png $(LAYOUT_BUILD)/images/9_final.png
 layout-eco: $(LAYOUT_BUILD)/10_eco.odb
+layout-activity: $(LAYOUT_ACTIVITY)
 
 .PHONY: layout-check layout-floorplan layout-grid layout-global-place layout-place \
-	layout-clock layout-route layout-final layout-gds layout-images layout-eco
+	layout-clock layout-route layout-final layout-gds layout-images layout-eco layout-activity

@@ -50,6 +50,25 @@ foreach inst $select_cells {
 puts "placement: [llength $select_cells] row select cells held, [expr {$depth - 1}] levels deep"
 
 global_placement -timing_driven -incremental -density $place_density
+
+# Port buffers
+#
+# The nets between the ports and their buffers are held, so that no later
+# repair takes a buffer out. In one run repair removed three of them. The
+# buffer is named, because the default was a barred SLVT hold buffer.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $clock_ports} {
+    $net setDoNotTouch 1
+  }
+}
 estimate_parasitics -placement
 report_stage "global placement"
 
@@ -98,20 +117,7 @@ while {[llength $front]} {
   }
   set front $next
 }
-set slvt 0
-set cells 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] ne "CORE"} {
-    continue
-  }
-  incr cells
-  if {[string match *_SL [$master getName]]} {
-    incr slvt
-  }
-}
-puts [format "placement: %d of %d cells SLVT (%.1f%%, limit %.0f%%)" $slvt $cells \
-  [expr {100.0 * $slvt / $cells}] [expr {100 * $slvt_cell_limit}]]
+report_slvt_share placement
 puts "placement: scan enable tree of $tree_cells cells reaches $enable_pins SE pins, fanout at most $widest"
 
 save_stage 6_place 1

@@ -82,8 +82,16 @@ set clock_tree_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_skew_aim_ps 60
 set hold_margin_ps 5
 
+# The refill gate stands under its enable pin, not at the root.
+set refill_gate_name u_refill_gate.*
+set refill_gate_pin refill_valid
+
+# routing
+set route_setup_margin_ps 10
+
 # placement
 set place_density 0.65
+set port_buffer BUFx4_ASAP7_75t_R
 
 # finish
 # Each Vt has its own implant, so the gaps beside its cells take its fillers.
@@ -95,4 +103,5 @@ foreach vt {R L SL} {
 }
 set macro_power_w 0.002
 set ir_drop_limit_pct 3.0
-set slow_supply_v 0.63
+set typical_supply_v 0.70
+set activity_scope jpp_slice_tb/dut

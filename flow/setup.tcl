@@ -14,8 +14,13 @@ foreach vt {R L SL} {
 read_lef $platform_dir/lef/$macro_master.lef
 
 # Setup is judged at SS and hold at FF. The macro has a typical view only,
-# so the same view serves both corners.
-define_corners slow fast
+# so the same view serves both corners. A stage that sets power_corner also
+# gets the typical corner for its power and drop analysis.
+set corner_tags {slow SS fast FF}
+if {[info exists power_corner]} {
+  lappend corner_tags $power_corner TT
+}
+define_corners {*}[dict keys $corner_tags]
 set lib_dir $platform_dir/lib/NLDM
 set lib_files {
   AO_%s_%s_nldm_211120.lib.gz
@@ -24,7 +29,7 @@ set lib_files {
   SEQ_%s_%s_nldm_220123.lib
   SIMPLE_%s_%s_nldm_211120.lib.gz
 }
-foreach {corner tag} {slow SS fast FF} {
+foreach {corner tag} $corner_tags {
   foreach vt {RVT LVT SLVT} {
     foreach pattern $lib_files {
       read_liberty -corner $corner $lib_dir/asap7sc7p5t_[format $pattern $vt $tag]
@@ -43,6 +48,16 @@ proc set_wire_values {} {
 
 proc read_constraints {} {
   read_sdc $::sdc_file
+}
+
+# Behind the tree, each port budget counts from the register whose clock
+# arrives nearest the mean, and that register is chosen when the constraints
+# are read. Read before any parasitics, they counted 15 ps early against
+# sign-off's extracted layout, so every stage reads them again once its
+# wires are estimated or extracted.
+proc read_budgets {} {
+  read_constraints
+  set_propagated_clock [all_clocks]
 }
 
 # Behind the clock tree the constraints are read with ::clock_tree_built
@@ -156,4 +171,44 @@ proc report_stage {label} {
     [expr {1e12 * [sta::total_negative_slack_scene_cmd $fast min]}]]
   report_design_area
   report_region_density
+}
+
+# SLVT share of the logic cells, against the limit
+proc report_slvt_share {stage} {
+  set slvt 0
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  set share [expr {double($slvt) / $cells}]
+  puts [format "%s: %d of %d cells SLVT (%.1f%%, limit %.0f%%)" $stage $slvt $cells \
+    [expr {100 * $share}] [expr {100 * $::slvt_cell_limit}]]
+  return $share
+}
+
+# Ports whose net reaches anything but buffers and tie cells. Sign-off wants
+# a buffer between every switching port and the logic.
+proc bare_ports {} {
+  set bare {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || ![regexp {^(BUF|HB|TIE)} [$master getName]]} {
+        lappend bare [$bterm getName]
+        break
+      }
+    }
+  }
+  return $bare
 }
