@@ -7,3 +7,4 @@ base_run5,2026-12-25,65d08c6,route (finish stopped),11.4,0,5.6,0,0,13345,35.1,"b
 base_run6,2026-12-25,65d08c6,route (finish stopped),-7.2,-37.5,6.4,0,0,12928,27.3,"SLVT barred for the whole route stage; finish stopped on 3 ports whose buffers repair had removed"
 base_run8,2026-12-25,65d08c6,final,12.0,0,6.3,0,0,13131,28.7,"port buffers held, SLVT free again on extracted wires; IR 0.29%; 44 port registers over the port skew window at SS; input to the full sign-off"
 base_signoff_1,2026-12-25,65d08c6,sign-off,19.0,0,5.2,0,0,12997,28.7,"whole sign-off on base_run8: 26 passed; failed structure (28 unread inputs), clocks (port skew 62.9 ps at SS) and record (no row yet); IR 0.27%"
+base_signoff_2,2026-12-25,65d08c6,sign-off,19.0,0,5.2,0,0,12997,28.6,"second whole sign-off with --record: OPEN, 27 passed; only port skew of the store control registers open (62.9 ps at SS)"

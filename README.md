@@ -18,27 +18,28 @@ mesh on top.
 
 Figures are for the base revision, from the layout of run `base_run8`
 (RTL frozen at commit 65d08c6, flow of commit fd333ff), judged by the
-machine's `signoff` command (whole run `signoff_base_1`, record in
-[runs/signoff_base_1.rst](runs/signoff_base_1.rst)) and by the project's own
+machine's `signoff` command (whole run `base_signoff_2`, record in
+[runs/signoff_base_2.rst](runs/signoff_base_2.rst), verdict SIGNOFF OPEN with 27
+checks passed) and by the project's own
 checks (`make own-checks`, on the same layout). The final revision is
 synthesized and passes the testbench, but is not laid out yet.
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
-| Clock, setup in functional mode at SS, 5% OCV, 28 ps uncertainty | 1066.7 MHz, slack ≥ 0 | +19.0 ps | signoff_base_1 |
-| Hold at FF, 8 ps uncertainty | slack ≥ 0 | +5.2 ps | signoff_base_1 |
-| Setup and hold in shift mode (100 MHz) | met | met (36 of 36 slack items) | signoff_base_1 |
+| Clock, setup in functional mode at SS, 5% OCV, 28 ps uncertainty | 1066.7 MHz, slack ≥ 0 | +19.0 ps | base_signoff_2 |
+| Hold at FF, 8 ps uncertainty | slack ≥ 0 | +5.2 ps | base_signoff_2 |
+| Setup and hold in shift mode (100 MHz) | met | met (36 of 36 slack items) | base_signoff_2 |
 | Request to first predicted record | ≤ 32 cycles | 26 cycles, every request | testbench `latency` |
 | One record every three cycles | 3.0 | 3.0 over 2,304 records | testbench `workload` |
 | Bit-exact to the reference model | every record | every record of 10 runs, both revisions | signoff bench, gatesim |
 | Macro read data passes only the row select before capture | by structure | 6:1 select held in placement (2,309 cells) | base_run8 |
 | Idle standard-cell power against full load | ≤ 15% | 3.6% (1.83 of 51.4 mW) | own `idle-power-check` |
 | Skew within the core domain | ≤ 80 ps | **86.1 ps** at SS (open) | own `skew-check` |
-| Port registers within 5% of the period of the mean arrival | ≤ 46.9 ps | **62.9 ps** at SS (open) | signoff_base_1 `clocks` |
+| Port registers within 5% of the period of the mean arrival | ≤ 46.9 ps | **62.9 ps** at SS (open) | base_signoff_2 `clocks` |
 | SLVT share of cells | ≤ 35% | 28.6% | own `vt-check` |
-| Static IR drop per rail, macros at 2.0 mW | ≤ 3% | 0.27% | signoff_base_1 `ir` |
-| Signal routing M1 to M7, power on M8 and M9 | M7 top | passed | signoff_base_1 `routing` |
-| DRC, LVS, equivalence, gate simulation, coverage, mutants | pass | pass (coverage 100%, mutants 29 of 30) | signoff_base_1 |
+| Static IR drop per rail, macros at 2.0 mW | ≤ 3% | 0.27% | base_signoff_2 `ir` |
+| Signal routing M1 to M7, power on M8 and M9 | M7 top | passed | base_signoff_2 `routing` |
+| DRC, LVS, equivalence, gate simulation, coverage, mutants | pass | pass (coverage 100%, mutants 29 of 30) | base_signoff_2 |
 | Outline | 3:2, long edges N/S | 282.096 x 187.920 um (1.501) | `layout-check` |
 | Starting utilization | 50% (base), about 54% (final) | 49.85%; final estimated 55% | `layout-check`, runs/synthesis_trial_base.rst |
 | Cell count | about 48,000 (estimate) | 73,000; plan corrected to about 74,000 | trial synthesis |
@@ -46,8 +47,8 @@ synthesized and passes the testbench, but is not laid out yet.
 
 ## What is closed and what is open
 
-The base revision is routed and passes every sign-off check but two, and
-is **not signed off**. Open, with their figures in `signoff/pending`:
+The base revision is routed and passes every sign-off check but `clocks`
+(SIGNOFF OPEN), and is **not signed off**. Open, with their figures in `signoff/pending`:
 
 - Port skew (`clocks`): 44 of 1,290 port registers are clocked up to
   62.9 ps from the mean at SS, against 46.9 ps. They are the record store's
@@ -56,7 +57,6 @@ is **not signed off**. Open, with their figures in `signoff/pending`:
   is a shallower path from the request ports to those registers.
 - Core-domain skew (own check): 86.1 ps against 80 ps at SS, the same
   registers.
-- The `record` figures are written by the whole run with `--record`.
 
 Closed: the specification, the reference model and its vectors, the RTL of
 both revisions (frozen at commit 65d08c6), the testbench (10 runs, coverage
