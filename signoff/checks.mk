@@ -3,7 +3,7 @@
 # the top makefile, which the sub-makes of own-checks read again
 CHECKS_TOP := $(firstword $(MAKEFILE_LIST))
 
-include tools/poppy.mk
+include tools/simulation.mk
 include tools/analysis.mk
 
 # Every check runs in full each time. The layout's files are never prerequisites,
