@@ -101,8 +101,11 @@ proc clock_leaves {net} {
   return $leaves
 }
 
-# Each macro gets a buffer of its own beside its clock pin, driven from the
-# net above the nearest leaf, so that it is clocked as that leaf's flops are.
+# Each macro gets a buffer of its own, driven from the net above the nearest
+# leaf, so that it is clocked about as that leaf's flops are. The buffer stands
+# beside the leaf buffer and drives the wire to the macro itself. Placed at
+# the macro, it hung up to 130 um of wire on the leaf's input, and the flops of
+# that leaf came 50 to 65 ps late, outside the port skew window.
 # The leaves are listed before any macro buffer is added.
 foreach macro_clock $macro_clocks {
   set root [lindex $macro_clock 1]
@@ -129,16 +132,13 @@ foreach macro_clock $macro_clocks {
   }
   set leaf_buffer [[$best getFirstOutput] getInst]
   set parent [[$leaf_buffer findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "macro_clock_buffer_$index"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] "macro_clock_buffer_$index"]
   set net [odb::dbNet_create $block "macro_clock_$index"]
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  set step [expr {int(([lindex $macro_halo 0] + 0.5) * $dbu)}]
-  if {[[$iterm getInst] getOrient] eq "R0"} {
-    set step [expr {-$step - [[$leaf_buffer getMaster] getWidth]}]
-  }
-  $buffer setLocation [expr {int($x) + $step}] [expr {int($y)}]
+  set leaf_box [$leaf_buffer getBBox]
+  $buffer setLocation [$leaf_box xMax] [$leaf_box yMin]
   $buffer setPlacementStatus PLACED
   puts [format "clock: [string map {\\ {}} [[$iterm getInst] getName]] beside leaf %s, %.1f um away" \
     [$best getName] [expr {$best_distance / double($dbu)}]]

@@ -93,6 +93,13 @@ set route_setup_margin_ps 10
 set place_density 0.65
 set port_buffer BUFx4_ASAP7_75t_R
 
+# The record store's address and enable flops stand in the west of the band,
+# beside the request pins, and their outputs take the long way to the macros.
+# Beside the macros, the 14 levels from req_first and req_last only met setup
+# with their clocks late, outside the port skew window.
+set store_control_pattern {^u_record_store\.u_row\[[0-9]+\]\.u_third\[[0-9]+\]\.(address\[[0-9]+\]|chip_enable|write_enable)\$}
+set store_control_box {6.0 28.0 36.0 43.0}
+
 # finish
 # Each Vt has its own implant, so the gaps beside its cells take its fillers.
 set fill_cells {}
