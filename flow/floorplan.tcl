@@ -27,25 +27,29 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 
-# Core height follows from (aspect * H_die - 2m) * (H_die - 2m) = core area.
-# It is rounded to 2.16 um, a whole number of rows (0.27) and M4 tracks
-# (0.048), so that the macro columns, flush with the top, keep their pins on
-# track.
-set core_target [expr {$macro_area + $cell_area / $start_utilization}]
+# The derived outline is printed beside the frozen one for reference. Core
+# height follows from (aspect * H_die - 2m) * (H_die - 2m) = core area, rounded
+# to 2.16 um, a whole number of rows (0.27) and M4 tracks (0.048), so that the
+# macro columns, flush with the top, keep their pins on track.
 set m $core_margin
 set a $die_aspect
-set die_height [expr {(($a + 1) * $m + sqrt(pow(($a + 1) * $m, 2) - $a * (4 * $m * $m - $core_target))) / $a}]
-set core_height [expr {round(($die_height - 2 * $m) / 2.16) * 2.16}]
-set die_height [expr {$core_height + 2 * $m}]
-set die_width [expr {round($a * $die_height / 0.432) * 0.432}]
+set base_utilization [dict get $start_utilization base]
+set core_target [expr {$macro_area + $cell_area / $base_utilization}]
+set derived_height [expr {(($a + 1) * $m + sqrt(pow(($a + 1) * $m, 2) - $a * (4 * $m * $m - $core_target))) / $a}]
+set derived_height [expr {round(($derived_height - 2 * $m) / 2.16) * 2.16 + 2 * $m}]
+set derived_width [expr {round($a * $derived_height / 0.432) * 0.432}]
+
+lassign $die_size die_width die_height
 set core_width [expr {$die_width - 2 * $m}]
+set core_height [expr {$die_height - 2 * $m}]
 set core_area [expr {$core_width * $core_height}]
 set utilization [expr {$cell_area / ($core_area - $macro_area)}]
 
 puts [format "floorplan: %d flops counted at their scan twins" $flops]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
-puts [format "floorplan: core for %.0f%%: %.1f um2" [expr {100 * $start_utilization}] $core_target]
-puts [format "floorplan: die %.3f x %.3f um (%.4f:1), core %.3f x %.3f um at (%.2f, %.2f)" \
+puts [format "floorplan: this netlist at %.0f%% would take a die of %.3f x %.3f um" \
+  [expr {100 * $base_utilization}] $derived_width $derived_height]
+puts [format "floorplan: frozen die %.3f x %.3f um (%.4f:1), core %.3f x %.3f um at (%.2f, %.2f)" \
   $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height $m $m]
 puts [format "floorplan: starting utilization %.2f%% = %.1f / (%.1f - %.1f)" \
   [expr {100 * $utilization}] $cell_area $core_area $macro_area]

@@ -80,7 +80,8 @@ $(LAYOUT_BUILD)/2_scan_swap.def: $(LAYOUT_BUILD)/2_scan_swap.odb
 layout-check: $(LAYOUT_BUILD)/6_place.def $(LAYOUT_BUILD)/2_scan_swap.def
 	$(PYTHON_EXE) scripts/check_floorplan.py --settings flow/settings.tcl \
 	  --start-def $(LAYOUT_BUILD)/2_scan_swap.def --def $(LAYOUT_BUILD)/6_place.def \
-	  --lef-dir $(PLATFORM_DIR)/lef --chains $(LAYOUT_BUILD)/scan_chains.txt
+	  --lef-dir $(PLATFORM_DIR)/lef --chains $(LAYOUT_BUILD)/scan_chains.txt \
+	  --revision $(REVISION)
 
 layout-floorplan: $(LAYOUT_BUILD)/1_floorplan.odb
 layout-grid: $(LAYOUT_BUILD)/3_grid.odb

@@ -1,9 +1,13 @@
 # Layout settings of jpp_slice, read by the flow and by the floorplan check
 
 # outline
-set start_utilization 0.50
+# The die was derived from the base revision's trial cell area at 50%
+# starting utilization and 3:2, and frozen with the RTL. The final revision
+# is laid out in the same die and starts at about 54%.
+set die_size {282.096 187.920}
 set die_aspect 1.5
 set core_margin 2.16
+set start_utilization {base 0.50 final 0.54}
 set min_band_height 20.0
 
 # The channels keep the proportions 12:20:12 and grow together until the

@@ -21,7 +21,8 @@ def read_settings(path):
         return list(tcl.splitlist(tcl.getvar(name)))
 
     settings = {
-        "utilization": float(value("start_utilization")),
+        "utilization": {k: float(v) for k, v in zip(*[iter(words("start_utilization"))] * 2)},
+        "die_size": [float(v) for v in words("die_size")],
         "aspect": float(value("die_aspect")),
         "margin": float(value("core_margin")),
         "weights": {k: float(v) for k, v in zip(*[iter(words("channel_weights"))] * 2)},
@@ -166,6 +167,7 @@ def main():
     parser.add_argument("--start-def", required=True, help="DEF right after the scan swap")
     parser.add_argument("--lef-dir", required=True)
     parser.add_argument("--chains", help="chain list written by the stitch")
+    parser.add_argument("--revision", default="base", help="revision whose starting utilization applies")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -187,6 +189,10 @@ def main():
     check.figure(f"die {die_width:.3f} x {die_height:.3f} um, core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um")
     check.require(abs(aspect / settings["aspect"] - 1) <= 0.02 and die_width > die_height,
                   f"outline {aspect:.4f}:1, long edges north and south (plan {settings['aspect']}:1 within 2%)")
+    frozen_width, frozen_height = settings["die_size"]
+    check.require(die[0] == 0 and die[1] == 0 and abs(die_width - frozen_width) < 0.0005
+                  and abs(die_height - frozen_height) < 0.0005,
+                  f"die at the origin and {die_width:.3f} x {die_height:.3f} um (frozen {frozen_width:.3f} x {frozen_height:.3f})")
 
     def area(master):
         width, height = masters[master]["size"]
@@ -207,9 +213,10 @@ def main():
     cell_area = sum(area(c["master"]) for c in start["components"].values()
                     if masters[c["master"]]["class"] == "CORE")
     utilization = cell_area / (core_area - macro_area)
-    check.require(abs(utilization - settings["utilization"]) <= 0.02,
+    planned = settings["utilization"].get(args.revision)
+    check.require(planned is not None and abs(utilization - planned) <= 0.02,
                   f"starting utilization {100 * utilization:.2f}% = {cell_area:.1f} / ({core_area:.1f} - {macro_area:.1f}) um2"
-                  f" (plan {100 * settings['utilization']:.0f}% within 2 points)")
+                  f" (plan for {args.revision} {100 * (planned or 0):.0f}% within 2 points)")
 
     # macros
     macros = {n: c for n, c in placed["components"].items() if c["master"] == settings["macro_master"]}
