@@ -132,63 +132,36 @@ dict for {name box} [region_boxes] {
     [expr {$left / double($dbu)}] [expr {$bottom / double($dbu)}] \
     [expr {$right / double($dbu)}] [expr {$top / double($dbu)}] \
     [expr {($right - $left) * ($top - $bottom) / double($dbu * $dbu)}]]
-  set region_box($name) [list [expr {$left / double($dbu)}] [expr {$bottom / double($dbu)}] \
-    [expr {$right / double($dbu)}] [expr {$top / double($dbu)}]]
 }
 
 # pins
-#
-# The pred pins are spread evenly over the south edge in bit order, because
-# the force pipelines that read them span the slice.
-lassign $region_box(centre) centre_left - centre_right -
-lassign $region_box(band) - band_bottom - band_top
-set spread_ports {}
-foreach {pattern edge} $pin_edges {
-  set ports [get_ports $pattern]
-  if {[llength $ports] == 0} {
-    error "floorplan: no port matches $pattern"
+# Both revisions take the pins frozen from the base floorplan. The file gives
+# boxes at 1000 units to the micron.
+proc frozen_pin {name layer status left bottom right top} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "floorplan: frozen pin $name is not a port of the netlist"
   }
-  set names [lmap port $ports {get_property $port name}]
-  switch $edge {
-    north {set region "top:$centre_left-$centre_right"}
-    south {
-      lappend spread_ports {*}$names
-      continue
-    }
-    east {set region "right:*"}
-    west {
-      if {[string first * $pattern] < 0} {
-        set region "left:$band_bottom-[expr {$band_bottom + $clock_pin_span}]"
-      } else {
-        set region "left:[expr {$band_bottom + $clock_pin_span}]-$band_top"
-      }
-    }
-  }
-  set_io_pin_constraint -pin_names $names -region $region
+  set scale [expr {[$block getDbUnitsPerMicron] / 1000}]
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] \
+    [expr {$left * $scale}] [expr {$bottom * $scale}] [expr {$right * $scale}] [expr {$top * $scale}]
+  $bpin setPlacementStatus [string map {FIXED FIRM} $status]
 }
+source $flow_dir/pins.tcl
 
-proc bit_order {name} {
-  if {[regexp {^(.*)\[([0-9]+)\]$} $name -> base bit]} {
-    return [list $base $bit]
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
   }
-  return [list $name -1]
-}
-set spread_ports [lsort -command {apply {{a b} {
-  lassign [bit_order $a] base_a bit_a
-  lassign [bit_order $b] base_b bit_b
-  if {$base_a ne $base_b} {
-    return [string compare $base_b $base_a]
+  if {[llength [$bterm getBPins]] != 1} {
+    lappend unplaced [$bterm getName]
   }
-  return [expr {$bit_a - $bit_b}]
-}}} $spread_ports]
-set step [expr {$core_width / [llength $spread_ports]}]
-set index 0
-foreach name $spread_ports {
-  set x [expr {$m + ($index + 0.5) * $step}]
-  place_pin -pin_name $name -layer M5 -location [list $x 0] -pin_size {0.024 0.084} -force_to_die_boundary
-  incr index
 }
-
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+if {[llength $unplaced] > 0} {
+  error "floorplan: [llength $unplaced] ports without exactly one frozen pin, first [lindex $unplaced 0]"
+}
 
 save_stage 1_floorplan 1

@@ -39,8 +39,6 @@ set macro_columns {
 
 # Pins, by edge. The clock and resets stand lowest on the west edge, and the
 # refill pins only over the centre channel.
-set pin_layers_horizontal {M4 M6}
-set pin_layers_vertical {M5 M7}
 set pin_edges {
   clk west
   rst_n west
