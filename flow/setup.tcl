@@ -44,6 +44,19 @@ proc set_wire_values {} {
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
   set_wire_rc -clock -layer M5
+
+  # The technology LEF gives the cuts no resistance, and extraction and the
+  # drop analysis read it there. They get the platform's via values, which
+  # are in kilohms.
+  set rc_file [open $::platform_dir/setRC.tcl]
+  set cuts [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} [read $rc_file]]
+  close $rc_file
+  if {[llength $cuts] == 0} {
+    error "setup: no via resistance in $::platform_dir/setRC.tcl"
+  }
+  foreach {- via kilohms} $cuts {
+    [[ord::get_db_tech] findLayer $via] setResistance [expr {$kilohms * 1000.0}]
+  }
 }
 
 proc read_constraints {} {
