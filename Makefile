@@ -134,11 +134,17 @@ ci:
 .PHONY: ci
 
 # every result from the committed files to GDS and the hand-off views, then
-# the sign-off command and the project's own checks
+# the sign-off command and the project's own checks, for both revisions. The
+# base goes first, because the final revision is held to its outline and pins.
 signoff:
+	@status=0; for revision in base final; do \
+	  $(MAKE) REVISION=$$revision signoff-revision || status=1; \
+	done; exit $$status
+
+signoff-revision:
 	$(MAKE) synth layout-final layout-gds layout-images handoff
 	signoff run signoff/jpp_slice.toml -D revision=$(REVISION) -j $(SIGNOFF_JOBS) --out build/signoff/$(REVISION)
 	$(MAKE) own-checks
 
-.PHONY: signoff
+.PHONY: signoff signoff-revision
 
