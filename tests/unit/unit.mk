@@ -19,6 +19,10 @@ UNIT_STEP_SOURCES := rtl/jpp_pkg.sv rtl/jpp_leading_zeros.sv rtl/jpp_fp_mul.sv r
 UNIT_LANE_SOURCES := rtl/jpp_leading_zeros.sv rtl/jpp_fp_mul.sv rtl/jpp_fp_add.sv rtl/jpp_fp_pack.sv \
                      rtl/jpp_position_step.sv rtl/jpp_taylor_lane.sv
 
+# the whole slice, for the gating bench, with the models of the macro and the clock gate cell
+UNIT_SLICE_SOURCES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/jpp_slice-base.json) \
+                      tb/models/fakeram7_64x256.sv tb/models/icg_model.sv
+
 # multiplier shapes as a_b_result_halvings, the same list as make_vectors.py
 UNIT_MULTIPLIERS := 32_32_28_1 32_32_24_0 28_24_24_0 28_32_20_0 28_32_16_0 28_20_20_0 \
                     24_16_16_0 32_24_32_0 28_24_28_0 24_24_24_0 24_20_20_0
@@ -27,7 +31,7 @@ UNIT_MULTIPLIERS := 32_32_28_1 32_32_24_0 28_24_24_0 28_32_20_0 28_32_16_0 28_20
 # random, and with the gate left to the unit alone.
 UNIT_RUNS := fp_add $(UNIT_MULTIPLIERS:%=fp_mul_%) step_unit step_unit_gated \
              taylor_lane_base taylor_lane_final taylor_lane_gated_base taylor_lane_gated_final \
-             arith_base arith_final
+             arith_base arith_final gating gating_mutant
 
 unit_word = $(word $(1),$(subst _, ,$(2)))
 
@@ -74,6 +78,11 @@ $(UNIT_BUILD)/tb_arith_%/Vtb_arith: rtl/jpp_pkg.sv rtl/revision/%/jpp_revision_p
 	$(UNIT_VERILATE) --Mdir $(@D) --top-module tb_arith $^ > $(@D).build.log 2>&1 || (cat $(@D).build.log; false)
 	@touch $@
 
+$(UNIT_BUILD)/tb_gating/Vtb_gating: $(UNIT_SLICE_SOURCES) tests/unit/tb_gating.sv
+	@mkdir -p $(@D)
+	$(UNIT_VERILATE) --Mdir $(@D) --top-module tb_gating $^ > $(@D).build.log 2>&1 || (cat $(@D).build.log; false)
+	@touch $@
+
 # bench runs, each on fresh vectors
 UNIT_RUN = $< +vectors=$(UNIT_VECTORS)/$(1).vec +label=$(basename $(@F)) $(UNIT_RUN_FLAGS) $(2) > $@ 2>&1 || (cat $@; false)
 
@@ -97,3 +106,29 @@ $(UNIT_BUILD)/taylor_lane_%.log: $(UNIT_BUILD)/tb_taylor_lane_%/Vtb_taylor_lane 
 
 $(UNIT_BUILD)/arith_%.log: $(UNIT_BUILD)/tb_arith_%/Vtb_arith unit-vectors
 	$(call UNIT_RUN,arith_$*)
+
+$(UNIT_BUILD)/gating.log: $(UNIT_BUILD)/tb_gating/Vtb_gating
+	$< $(UNIT_RUN_FLAGS) > $@ 2>&1 || (cat $@; false)
+
+# The gating bench once more on a copy of the slice whose store clock ignores
+# its GATE_ENABLE bit. It passes only when the bench fails there on gate 0.
+UNIT_MUTANT_DIR := $(UNIT_BUILD)/gating_mutant
+
+$(UNIT_MUTANT_DIR)/jpp_slice.sv: rtl/jpp_slice.sv
+	@mkdir -p $(@D)
+	sed 's/~gate_enable\[GATE_STORE\]/1'"'"'b1/' $< > $@
+	@! cmp -s $< $@ || { echo "gating_mutant: the store gate term was not found"; rm -f $@; false; }
+
+$(UNIT_MUTANT_DIR)/Vtb_gating: $(filter-out rtl/jpp_slice.sv,$(UNIT_SLICE_SOURCES)) $(UNIT_MUTANT_DIR)/jpp_slice.sv tests/unit/tb_gating.sv
+	$(UNIT_VERILATE) --Mdir $(@D) --top-module tb_gating $^ > $(@D).build.log 2>&1 || (cat $(@D).build.log; false)
+	@touch $@
+
+$(UNIT_BUILD)/gating_mutant.log: $(UNIT_MUTANT_DIR)/Vtb_gating
+	@if $< $(UNIT_RUN_FLAGS) > $(UNIT_MUTANT_DIR).run.log 2>&1; then \
+	  echo "gating_mutant: 0 passed, 1 failed (the bench passed on the mutant)" > $@; \
+	elif grep -q '^FAIL .*gate 0 gave' $(UNIT_MUTANT_DIR).run.log; then \
+	  echo "gating_mutant: 1 passed, 0 failed" > $@; \
+	else \
+	  echo "gating_mutant: 0 passed, 1 failed (no failure on gate 0)" > $@; \
+	fi
+	@cat $@
