@@ -24,7 +24,8 @@ if {$flop_count < $scan_chains} {
 # The flops are cut into 16 horizontal bands of equal count, chain 0 in the
 # south. Each chain starts at the east edge, runs west through the upper half
 # of its band and comes back east through the lower half, so that both ends
-# lie near the scan pins. Control and core flops share chains: in shift mode
+# lie near the scan pins, which are frozen level with the base revision's
+# chain ends. Control and core flops share chains: in shift mode
 # every clock gate is open, both clocks are the same clock and no lockup is
 # needed.
 proc avoided_end {inst} {
@@ -141,13 +142,6 @@ foreach order $chains {
   $buffer setLocation [$end_box xMin] [$end_box yMin]
   $buffer setPlacementStatus PLACED
 
-  # scan pins level with the chain ends
-  foreach {port flop} [list "$scan_in_port\[$chain\]" [lindex $order 0] "$scan_out_port\[$chain\]" [lindex $order end]] {
-    set y [expr {[[$flop getBBox] yMin] / double($dbu)}]
-    set y [expr {0.012 + round(($y - 0.012) / 0.048) * 0.048}]
-    place_pin -pin_name $port -layer M4 -location [list [expr {[[$block getDieArea] xMax] / double($dbu)}] $y] \
-      -pin_size {0.084 0.024} -force_to_die_boundary
-  }
   puts "scan stitch: chain $chain, [llength $order] flops"
   incr chain
 }
