@@ -8,3 +8,17 @@ base_run6,2026-12-25,65d08c6,route (finish stopped),-7.2,-37.5,6.4,0,0,12928,27.
 base_run8,2026-12-25,65d08c6,final,12.0,0,6.3,0,0,13131,28.7,"port buffers held, SLVT free again on extracted wires; IR 0.29%; 44 port registers over the port skew window at SS; input to the full sign-off"
 base_signoff_1,2026-12-25,65d08c6,sign-off,19.0,0,5.2,0,0,12997,28.7,"whole sign-off on base_run8: 26 passed; failed structure (28 unread inputs), clocks (port skew 62.9 ps at SS) and record (no row yet); IR 0.27%"
 base_signoff_2,2026-12-25,65d08c6,sign-off,19.0,0,5.2,0,0,12997,28.6,"second whole sign-off with --record: OPEN, 27 passed; only port skew of the store control registers open (62.9 ps at SS)"
+base_run9,2026-12-25,65d08c6,final,10.6,0,7.4,0,0,13270,28.0,"store control flops held beside the request pins, macro clock buffers beside their leaves (flow 307cb4a); no port register over the window at any corner; sign-off on it: hold -1.3 ps into one macro pin"
+base_run10,2026-12-25,65d08c6,final,10.6,0,7.4,0,0,13270,28.0,"pins placed from the frozen file; routed DEF identical to base_run9"
+base_run11,2026-12-25,65d08c6,final,11.0,0,7.5,0,0,13351,23.6,"extraction with the platform's via resistance (flow 4484206); sign-off on it: PASS"
+final_run1,2026-12-25,65d08c6,place,26.0,0,1.8,,,12608,,"final revision in the frozen die, starting utilization 54.84%; pins from the pin placer; figures after detailed placement, area at the start after the scan swap"
+final_run2,2026-12-25,65d08c6,final,10.7,0,7.1,0,0,,25.5,"carried on from final_run1; 463 pins differ from the base; 94 port registers over the window at SS"
+final_run3,2026-12-25,65d08c6,final,11.0,0,7.2,0,0,14779,27.0,"base floorplan's pins, via resistance; sign-off on it: only frozen failed, 31 scan pins moved by the stitch"
+base_signoff_3,2026-12-25,65d08c6,sign-off,17.2,0,-1.3,0,0,13137,28.0,"whole sign-off on base_run9: FAIL on hold at one macro pin and on three stale pending rows; port skew met"
+base_signoff_4,2026-12-25,65d08c6,sign-off,15.0,0,6.2,0,0,13351,23.6,"whole sign-off on base_run11: FAIL only on the stale pending rows, read when the run starts"
+base_signoff_5,2026-12-25,65d08c6,sign-off,15.0,0,6.2,0,0,13351,23.6,"whole sign-off on base_run11 with nothing pending: SIGNOFF PASS, 28 passed"
+final_signoff_1,2026-12-25,65d08c6,sign-off,12.2,0,7.1,0,0,14646,27.0,"whole sign-off on final_run3: FAIL, 28 passed; frozen pins failed on 31 scan pins"
+base_run12,2026-12-25,65d08c6,final,10.2,0,7.3,0,0,13081,26.5,"pins frozen from base_run11's routed layout, scan pins included, and left in place by the stitch (flow f87b581); own checks pass, register skew 46.7 ps"
+final_run4,2026-12-25,65d08c6,final,10.3,0,7.1,0,0,14998,26.4,"same flow as base_run12; routed pins equal the base's; own checks pass, register skew 63.1 ps"
+base_signoff_6,2026-12-25,65d08c6,sign-off,12.3,0,7.3,0,0,12948,26.5,"whole sign-off on base_run12: SIGNOFF PASS, 28 passed; IR 0.33%, port skew 27.1 ps at SS"
+final_signoff_2,2026-12-25,65d08c6,sign-off,17.4,0,7.0,0,0,14865,26.4,"whole sign-off on final_run4 with base_run12 as the frozen start: SIGNOFF PASS, 29 passed; IR 0.41%, port skew 39.1 ps at SS"
