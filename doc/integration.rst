@@ -147,12 +147,13 @@ vertical ones on M5 and M7.
      - 33
      - east
      - M4
-     - y 3.9 to 177.7 um
+     - y 3.8 to 177.1 um
 
-The positions are those of a routed base layout. The pin placer can move pins
-along their edge from one layout to the next, so the LEF check prints each
-interface's edge, layers and span for every build, in
-``build/<revision>/handoff/work/check_lef.log``.
+The positions are frozen. Both revisions place every signal pin from
+``flow/pins.tcl``, which holds the pins of a routed base layout, and the
+final revision's sign-off holds its ports, pins and outline to the base's.
+The LEF check still prints each interface's edge, layers and span for every
+build, in ``build/<revision>/handoff/work/check_lef.log``.
 
 The force pipelines that read ``pred_*`` span the slice, which is why those
 pins are spread over the whole south edge.

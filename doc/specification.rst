@@ -408,7 +408,10 @@ review or a failing test. The outline is fixed with it: a die of 282.096 x
 187.920 um (53,011 um²) and a core of 277.776 x 183.600 um at (2.16, 2.16),
 derived at 50% starting utilization from 11,460 um² of standard cells after
 the scan swap. The final revision is built in the same outline, pins, macro
-placement and power grid.
+placement and power grid. The pins are kept as the boxes of the base
+revision's routed layout, scan pins included, and the scan chains are
+stitched to them where they stand. With 12,609 um² of cells after the scan
+swap, the final revision starts at 54.8% in this core.
 
 Targets
 -------
