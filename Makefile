@@ -1,6 +1,8 @@
 # jpp_slice: synthesis, equivalence and layout. Tools are named in tools/.
 
 REVISION ?= base
+# the machine's OpenROAD flow scripts, for the kit's platform files
+FLOW_HOME ?= /opt/orfs/flow
 SYNTH_THREADS ?= 4
 EQUIV_THREADS ?= 4
 EQUIV_BUDGET_S ?= 3600
