@@ -38,7 +38,8 @@ the testbench runs (``+test=NAME``) unless said otherwise.
        force its gate open, and every gate opens while the core reset is
        active.
      - ``gates``; four-state reset simulation (no control output unknown
-       after reset)
+       after reset); gating unit bench (each gated clock stops with its bit
+       set and runs with it clear)
    * - R3
      - With ``req_ready`` high while the queue is empty, a request taken
        behind a 384-entry range waits about 1,150 cycles.
