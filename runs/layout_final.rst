@@ -4,7 +4,8 @@ Final revision in the frozen outline
 The final revision adds the predicted jerk on ``pred_data[511:416]``. Its
 RTL is the frozen tree with the final revision package, and it has to fit
 the base revision's die, pins, macro placement and power grid. Synthesis
-gave 81,031 cells, against 72,982 for the base.
+gave 81,013 standard cells besides the 18 macros, against 72,982 for the
+base.
 
 Outline and starting utilization
 --------------------------------
@@ -29,13 +30,13 @@ Pins
 ----
 
 The first layout (``final_run1`` to placement, carried on to the final stage
-as ``final_run2``) placed the pins with the pin placer, as the base did. The placer follows the netlist, so 463 of the 1,009 signal
-pins came out in other places than in the base, which breaks the frozen
-pins. We now write the base floorplan's pin boxes into ``flow/pins.tcl``
+as ``final_run2``) placed the pins with the pin placer, as the base did.
+The placer follows the netlist, so 463 of the 1,009 signal pins came out
+in other places than in the base, which breaks the frozen pins. We now write the base floorplan's pin boxes into ``flow/pins.tcl``
 with ``scripts/freeze_pins.py`` and both revisions place every signal pin
 from that file. The base floorplan and routed DEF were then byte for byte
 the same as before (``base_run10`` against ``base_run9``), and the final
-revision's pins are the base's (``final_run3``).
+revision's floorplan had the base's pins (``final_run3``).
 
 ``final_run2`` also had 94 port registers over the port skew window at SS
 (the refill writer's ``slot_data``, up to 58.8 ps from the mean). With the
