@@ -75,15 +75,6 @@ report_stage "global placement"
 repair_design
 detailed_placement
 repair_timing -setup
-
-# SLVT is freed only when RVT and LVT cannot meet setup. Later stages read
-# the mark and keep it free.
-if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0} {
-  puts "placement: setup fails with RVT and LVT alone, SLVT freed"
-  close [open $layout_dir/slvt_freed w]
-  unset_dont_use *_SL
-  repair_timing -setup
-}
 detailed_placement
 check_placement
 

@@ -64,7 +64,11 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_end_avoid {u_core_reset.* u_ctrl_reset.*}
 
-# Vt mix: SLVT stays barred until timing needs it
+# Vt mix
+# The cells below are barred in RVT and LVT. SLVT is free from global
+# placement on, its weak cells too, since RVT and LVT alone never met setup
+# after placement. The route stage bars it for its repair on global routes,
+# and the finish stage fails over the share limit.
 set dont_use_cells {
   *x1p*_ASAP7*
   *xp*_ASAP7*
@@ -73,7 +77,6 @@ set dont_use_cells {
   DFFHQx4*
   DFFASRHQN*
   ICG*
-  *_SL
 }
 set slvt_cell_limit 0.35
 

@@ -84,9 +84,7 @@ proc open_stage {name {tree_built 0}} {
   }
   set_wire_values
   set_dont_use $::dont_use_cells
-  if {[file exists $::layout_dir/slvt_freed]} {
-    unset_dont_use *_SL
-  }
+  unset_dont_use *_SL
 }
 
 proc save_stage {name {def 0}} {
