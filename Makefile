@@ -145,8 +145,10 @@ signoff:
 
 signoff-revision:
 	$(MAKE) synth layout-final layout-gds layout-images handoff
-	signoff run signoff/jpp_slice.toml -D revision=$(REVISION) -j $(SIGNOFF_JOBS) --out build/signoff/$(REVISION)
-	$(MAKE) own-checks
+	@status=0; \
+	signoff run signoff/jpp_slice.toml -D revision=$(REVISION) -j $(SIGNOFF_JOBS) --out build/signoff/$(REVISION) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 .PHONY: signoff signoff-revision
 
