@@ -22,3 +22,7 @@ base_run12,2026-12-25,65d08c6,final,10.2,0,7.3,0,0,13081,26.5,"pins frozen from 
 final_run4,2026-12-25,65d08c6,final,10.3,0,7.1,0,0,14998,26.4,"same flow as base_run12; routed pins equal the base's; own checks pass, register skew 63.1 ps"
 base_signoff_6,2026-12-25,65d08c6,sign-off,12.3,0,7.3,0,0,12948,26.5,"whole sign-off on base_run12: SIGNOFF PASS, 28 passed; IR 0.33%, port skew 27.1 ps at SS"
 final_signoff_2,2026-12-25,65d08c6,sign-off,17.4,0,7.0,0,0,14865,26.4,"whole sign-off on final_run4 with base_run12 as the frozen start: SIGNOFF PASS, 29 passed; IR 0.41%, port skew 39.1 ps at SS"
+release_1,2026-12-26,65d08c6,sign-off (base),16.7,0,5.8,0,0,13563,,"make signoff from a clean clone of 34279e7: global placement differed from base_run12 (no SLVT mark in the clean folder); base FAIL on port skew 57.8 ps at SS and on the recorded figures; stopped in the final layout"
+base_run13,2026-12-26,65d08c6,place (stopped),26.7,0,-3.0,,,,,"clean folder, SLVT free but its weak cells barred; global placement still differed from base_run12, stopped"
+base_run14,2026-12-26,65d08c6,final,10.2,0,7.3,0,0,13081,26.5,"clean folder, SLVT and its weak cells free from the settings (flow f2fda60); routed DEF identical to base_run12"
+final_run6,2026-12-26,65d08c6,final,10.3,0,7.1,0,0,14998,26.4,"clean folder, flow f2fda60; routed DEF identical to final_run4"
