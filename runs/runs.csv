@@ -26,3 +26,4 @@ release_1,2026-12-26,65d08c6,sign-off (base),16.7,0,5.8,0,0,13563,,"make signoff
 base_run13,2026-12-26,65d08c6,place (stopped),26.7,0,-3.0,,,,,"clean folder, SLVT free but its weak cells barred; global placement still differed from base_run12, stopped"
 base_run14,2026-12-26,65d08c6,final,10.2,0,7.3,0,0,13081,26.5,"clean folder, SLVT and its weak cells free from the settings (flow f2fda60); routed DEF identical to base_run12"
 final_run6,2026-12-26,65d08c6,final,10.3,0,7.1,0,0,14998,26.4,"clean folder, flow f2fda60; routed DEF identical to final_run4"
+release_2,2026-12-26,65d08c6,sign-off (both),12.3,0,7.3,0,0,12948,26.5,"make signoff from a clean clone of 6ffc7cb: base and final SIGNOFF PASS with the recorded figures matched, own checks pass on both; final setup +17.4 ps, hold +7.0 ps"

@@ -21,12 +21,20 @@ congestion pictures stand beside them.
 ## Targets and results
 
 Figures are from the layouts of runs `base_run12` (base) and `final_run4`
-(final), made by the flow of commit f87b581 from the RTL frozen at
-commit 65d08c6. They are judged by the machine's `signoff` command (whole
-runs `base_signoff_6` and `final_signoff_2`, records in
+(final), made from the RTL frozen at commit 65d08c6. They are judged by
+the machine's `signoff` command (whole runs `base_signoff_6` and
+`final_signoff_2`, records in
 [runs/signoff_base_3.rst](runs/signoff_base_3.rst) and
 [runs/signoff_final_1.rst](runs/signoff_final_1.rst)) and by the project's
 own checks (`make own-checks`, on the same layouts).
+
+The flow of commit f2fda60 gives the same layouts, DEF for DEF, from clean
+folders (runs `base_run14` and `final_run6`;
+[runs/release_1.rst](runs/release_1.rst) tells why an earlier clean rebuild
+did not). `make signoff` on a clean clone of commit 6ffc7cb (run
+`release_2`, [runs/release_2.rst](runs/release_2.rst)) rebuilt both
+revisions, gave SIGNOFF PASS for each with the recorded figures, and passed
+the own checks.
 
 | Target | Required | Base | Final | Run |
 | --- | --- | --- | --- | --- |
