@@ -421,6 +421,12 @@ Setup and hold are met in the functional and shift modes at SS (0.63 V,
 the project's own checks (``make own-checks``), since the sign-off command
 does not measure them.
 
+The macros are sinks of the core clock like its flops, so the skew target
+counts their clock pins. The skew check measures the late arrival of the
+rising edge at each sink with extracted parasitics, and judges each clock's
+sinks and also all sinks of a mode together (``core_clk`` and ``ctrl_clk``
+in the functional mode).
+
 .. list-table::
    :header-rows: 1
    :widths: 50 20 30
@@ -428,7 +434,9 @@ does not measure them.
    * - Target
      - Limit
      - Check
-   * - skew among the core-domain registers, every corner and mode
+   * - skew within the core domain, over every sink of its clock (the
+       register clock pins and the 18 macro clock pins), every corner and
+       mode
      - 80 ps
      - ``skew-check``
    * - idle standard-cell power (clocks running, no requests) against the

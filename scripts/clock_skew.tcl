@@ -25,9 +25,8 @@ foreach lib [[ord::get_db] getLibs] {
 }
 
 # Latency is the late arrival of the rising edge, with the mode's derates.
-# Macros are listed apart and do not count for the skew. The clock stage hangs
-# each on a buffer of its own beside the nearest register leaf, and the paths
-# to and from it are timed with that latency by the sign-off slack check.
+# The macros' clock pins are sinks of their clock like any register's, so
+# each clock's skew counts them. They are also listed apart.
 set registers {}
 set macros {}
 foreach pin [all_registers -clock_pins -edge_triggered] {
@@ -52,6 +51,9 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
 if {[llength $registers] == 0} {
   error "clock_skew: no register clock pins in mode $mode"
 }
+if {[llength $macros] != $::env(CHECK_MACROS)} {
+  error "clock_skew: [llength $macros] macro clock pins in mode $mode, $::env(CHECK_MACROS) expected"
+}
 
 proc spread {entries} {
   set sorted [lsort -real -index 0 $entries]
@@ -64,23 +66,36 @@ proc spread {entries} {
 
 # report
 set out [open $report_file w]
-set clock_names [lsort -unique [lmap entry $registers {lindex $entry 1}]]
+set clock_names [lsort -unique [lmap entry [concat $registers $macros] {lindex $entry 1}]]
 foreach clock $clock_names {
   set members [lsearch -all -inline -index 1 $registers $clock]
-  lassign [spread $members] count low mean high
-  puts $out [format "clock %s mode %s corner %s registers %d latency_ps %.1f %.1f %.1f skew_ps %.1f" \
-    $clock $mode $::corner $count $low $mean $high [expr {$high - $low}]]
-}
-if {[llength $macros]} {
-  lassign [spread $macros] count low mean high
-  puts $out [format "macros mode %s corner %s pins %d latency_ps %.1f %.1f %.1f" \
-    $mode $::corner $count $low $mean $high]
-}
-set sorted [lsort -real -index 0 $registers]
-foreach side {early late} range {{0 9} {end-9 end}} {
-  foreach entry [lrange $sorted {*}$range] {
-    puts $out [format "%s %.1f %s" $side [lindex $entry 0] [lindex $entry 2]]
+  set blocks [lsearch -all -inline -index 1 $macros $clock]
+  if {[llength $members]} {
+    lassign [spread $members] count low mean high
+    puts $out [format "clock %s mode %s corner %s registers %d latency_ps %.1f %.1f %.1f skew_ps %.1f" \
+      $clock $mode $::corner $count $low $mean $high [expr {$high - $low}]]
   }
+  if {[llength $blocks]} {
+    lassign [spread $blocks] count low mean high
+    puts $out [format "macros %s mode %s corner %s pins %d latency_ps %.1f %.1f %.1f" \
+      $clock $mode $::corner $count $low $mean $high]
+  }
+  set sinks [concat $members $blocks]
+  lassign [spread $sinks] count low mean high
+  puts $out [format "sinks %s mode %s corner %s registers %d macros %d latency_ps %.1f %.1f %.1f skew_ps %.1f" \
+    $clock $mode $::corner [llength $members] [llength $blocks] $low $mean $high [expr {$high - $low}]]
+  set sorted [lsort -real -index 0 $sinks]
+  foreach side {early late} range {{0 4} {end-4 end}} {
+    foreach entry [lrange $sorted {*}$range] {
+      puts $out [format "%s %s %.1f %s" $side $clock [lindex $entry 0] [lindex $entry 2]]
+    }
+  }
+}
+# every clock of the mode together, as the earlier figure was judged
+if {[llength $clock_names] > 1} {
+  lassign [spread [concat $registers $macros]] count low mean high
+  puts $out [format "sinks all mode %s corner %s registers %d macros %d latency_ps %.1f %.1f %.1f skew_ps %.1f" \
+    $mode $::corner [llength $registers] [llength $macros] $low $mean $high [expr {$high - $low}]]
 }
 lassign [spread $registers] count low mean high
 puts $out [format "registers mode %s corner %s count %d latency_ps %.1f %.1f %.1f skew_ps %.1f" \

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Register clock skew over every mode and corner, against its limit."""
+"""Clock skew over every mode and corner, registers and macros, against its limit."""
 
 import argparse
 import re
@@ -7,29 +7,35 @@ import sys
 
 NUMBER = r"(-?\d+\.\d)"
 CLOCK = re.compile(rf"^clock (\S+) mode (\S+) corner (\S+) registers (\d+) latency_ps {NUMBER} {NUMBER} {NUMBER} skew_ps {NUMBER}$")
-MACROS = re.compile(rf"^macros mode (\S+) corner (\S+) pins (\d+) latency_ps {NUMBER} {NUMBER} {NUMBER}$")
-EXTREME = re.compile(rf"^(early|late) {NUMBER} \S+$")
+MACROS = re.compile(rf"^macros (\S+) mode (\S+) corner (\S+) pins (\d+) latency_ps {NUMBER} {NUMBER} {NUMBER}$")
+SINKS = re.compile(rf"^sinks (\S+) mode (\S+) corner (\S+) registers (\d+) macros (\d+) latency_ps {NUMBER} {NUMBER} {NUMBER} skew_ps {NUMBER}$")
+EXTREME = re.compile(rf"^(early|late) (\S+) {NUMBER} \S+$")
 REGISTERS = re.compile(rf"^registers mode (\S+) corner (\S+) count (\d+) latency_ps {NUMBER} {NUMBER} {NUMBER} skew_ps {NUMBER}$")
 
 
 def read_report(path):
-    clocks, macros, total = [], None, None
+    clocks, macros, sinks, total = {}, {}, {}, None
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
         sys.exit(f"skew_summary: {error}")
     for number, line in enumerate(lines, 1):
         if match := CLOCK.match(line):
-            clocks.append(match.groups())
+            clocks[match[1]] = match.groups()
         elif match := MACROS.match(line):
-            macros = match.groups()
+            macros[match[1]] = match.groups()
+        elif match := SINKS.match(line):
+            sinks[match[1]] = match.groups()
         elif match := REGISTERS.match(line):
             total = match.groups()
         elif not EXTREME.match(line):
             sys.exit(f"skew_summary: {path}:{number}: unparsed line: {line[:80]}")
-    if total is None or not clocks:
-        sys.exit(f"skew_summary: {path} has no register summary")
-    return clocks, macros, total
+    if total is None or not sinks:
+        sys.exit(f"skew_summary: {path} has no sink summary")
+    missing = set(clocks) - set(sinks)
+    if missing:
+        sys.exit(f"skew_summary: {path} has no sink summary for {' '.join(sorted(missing))}")
+    return clocks, macros, sinks, total
 
 
 def main():
@@ -38,21 +44,25 @@ def main():
     parser.add_argument("reports", nargs="+")
     args = parser.parse_args()
 
-    print(f"{'mode':6} {'corner':6} {'sinks':14} {'count':>6} {'min':>7} {'mean':>7} {'max':>7} {'skew':>7}  (ps)")
+    print(f"{'mode':6} {'corner':6} {'clock':14} {'sinks':10} {'count':>6} {'min':>7} {'mean':>7} {'max':>7} {'skew':>7}  (ps)")
     worst = None
     for path in args.reports:
-        clocks, macros, total = read_report(path)
-        mode, corner, count, low, mean, high, skew = total
-        for clock, _, _, members, c_low, c_mean, c_high, c_skew in clocks:
-            print(f"{mode:6} {corner:6} {clock:14} {members:>6} {c_low:>7} {c_mean:>7} {c_high:>7} {c_skew:>7}")
-        print(f"{mode:6} {corner:6} {'all registers':14} {count:>6} {low:>7} {mean:>7} {high:>7} {skew:>7}")
-        if macros:
-            print(f"{mode:6} {corner:6} {'macros':14} {macros[2]:>6} {macros[3]:>7} {macros[4]:>7} {macros[5]:>7} {'-':>7}")
-        if worst is None or float(skew) > worst[0]:
-            worst = (float(skew), mode, corner)
+        clocks, macros, sinks, _ = read_report(path)
+        for clock, row in sorted(sinks.items(), key=lambda item: (item[0] == "all", item[0])):
+            _, mode, corner, registers, blocks, low, mean, high, skew = row
+            if clock in clocks:
+                c = clocks[clock]
+                print(f"{mode:6} {corner:6} {clock:14} {'registers':10} {c[3]:>6} {c[4]:>7} {c[5]:>7} {c[6]:>7} {c[7]:>7}")
+            if clock in macros:
+                m = macros[clock]
+                print(f"{mode:6} {corner:6} {clock:14} {'macros':10} {m[3]:>6} {m[4]:>7} {m[5]:>7} {m[6]:>7} {'-':>7}")
+            count = int(registers) + int(blocks)
+            print(f"{mode:6} {corner:6} {clock:14} {'all sinks':10} {count:>6} {low:>7} {mean:>7} {high:>7} {skew:>7}")
+            if worst is None or float(skew) > worst[0]:
+                worst = (float(skew), clock, mode, corner)
 
     verdict = "PASS" if worst[0] <= args.limit_ps else "FAIL"
-    print(f"{verdict} worst register skew {worst[0]:.1f} ps ({worst[1]}, {worst[2]}), limit {args.limit_ps:.0f} ps")
+    print(f"{verdict} worst skew over registers and macros {worst[0]:.1f} ps ({worst[1]}, {worst[2]}, {worst[3]}), limit {args.limit_ps:.0f} ps")
     return 0 if verdict == "PASS" else 1
 
 

@@ -23,6 +23,8 @@ CHECK_CHAINS ?= $(CHECK_LAYOUT)/scan_chains.txt
 CHECK_RTL ?= $(RTL_FILES)
 SRAM_MODEL := tb/models/fakeram7_64x256.sv
 MACRO_MASTER := fakeram7_64x256
+MACRO_COUNT := 18
+SITE_WIDTH_DBU := 54
 CELL_MODELS = $(CHECKS_DIR)/cells/asap7_cells.v
 
 # limits
@@ -47,7 +49,8 @@ verdict = summary=$(CHECKS_DIR)/$(1).summary; log=$(CHECKS_DIR)/$(1).verdict.log
 	set -o pipefail; status=0; $(2) 2>&1 | tee $$log || status=$$?; \
 	tail -n 1 $$log > $$summary; test $$status -eq 0 && grep -q '^PASS ' $$summary
 
-.PHONY: cell-models reset-x-check scan-check skew-check idle-power-check vt-check own-checks own-checks-negative
+.PHONY: cell-models reset-x-check scan-check skew-check idle-power-check vt-check frozen-design-check \
+	own-checks own-checks-negative
 
 # The kit's Verilog models, written again for each Vt
 cell-models:
@@ -96,7 +99,7 @@ $(CHECK_ENV) CHECK_SPEF=$(2)/jpp_slice.spef $(call analyze,$(2)/extract.log,scri
 test -s $(2)/jpp_slice.spef || $(call fail_check,$(1),no parasitics written)
 endef
 
-# clock skew of the core domain's registers at every corner and mode
+# clock skew at every sink of each clock, registers and macros, at every corner and mode
 SKEW_DIR = $(CHECKS_DIR)/skew
 SKEW_MODES := func shift
 SKEW_CORNERS := SS TT FF
@@ -110,7 +113,7 @@ skew-check:
 	rm -f $(SKEW_DIR)/*.rpt
 	@for mode in $(SKEW_MODES); do for corner in $(SKEW_CORNERS); do \
 	  echo "skew: $$mode $$corner"; \
-	  $(CHECK_ENV) CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_SDC=constraints/jpp_slice.$$mode.sdc \
+	  $(CHECK_ENV) CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_MACROS=$(MACRO_COUNT) CHECK_SDC=constraints/jpp_slice.$$mode.sdc \
 	    CHECK_SPEF=$(SKEW_DIR)/jpp_slice.spef CHECK_REPORT=$(SKEW_DIR)/$${mode}_$$corner.rpt \
 	    $(call analyze,$(SKEW_DIR)/$${mode}_$$corner.log,scripts/clock_skew.tcl) \
 	    || { tail -20 $(SKEW_DIR)/$${mode}_$$corner.log; $(call fail_check,skew-check,timing failed in $$mode at $$corner); }; \
@@ -151,8 +154,22 @@ vt-check:
 	@test -n "$(SLVT_LIMIT)" || $(call fail_check,vt-check,no slvt_cell_limit in flow/settings.tcl)
 	@$(call verdict,vt-check,$(CHECK_PYTHON) scripts/vt_mix.py $(CHECK_NETLIST) --macro $(MACRO_MASTER) --limit $(SLVT_LIMIT))
 
+# macros and supply wiring of the final revision against the base layout
+FROZEN_START ?= build/base/layout/9_final.def
+FROZEN_LAYOUT ?= $(CHECK_LAYOUT)/9_final.def
+
+frozen-design-check: SHELL := /bin/bash
+frozen-design-check:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call need_files,frozen-design-check,$(FROZEN_START) $(FROZEN_LAYOUT))
+	@$(call verdict,frozen-design-check,$(CHECK_PYTHON) scripts/frozen_design.py --start $(FROZEN_START) \
+	  --macro $(MACRO_MASTER) $(FROZEN_LAYOUT))
+
 # all of them, one line each
 OWN_CHECKS := reset-x-check scan-check skew-check idle-power-check vt-check
+ifeq ($(REVISION),final)
+OWN_CHECKS += frozen-design-check
+endif
 
 own-checks:
 	@mkdir -p $(CHECKS_DIR)
@@ -196,5 +213,10 @@ own-checks-negative: cell-models
 	$(call expect_failure,unrouted,skew-check,CHECK_DB=$(CHECK_LAYOUT)/7_clock.odb,extraction failed)
 	$(call expect_failure,wrong_scope,idle-power-check,POWER_SCOPE=jpp_slice_tb,power analysis failed)
 	$(call expect_failure,all_slvt,vt-check,CHECK_NETLIST=$(NEGATIVE_DIR)/inputs/all_slvt.v,^FAIL SLVT)
+ifeq ($(REVISION),final)
+	$(CHECK_PYTHON) scripts/break_frozen_design.py --macro $(MACRO_MASTER) --site-width $(SITE_WIDTH_DBU) \
+	  --output $(NEGATIVE_DIR)/inputs/moved_macro.def $(FROZEN_LAYOUT)
+	$(call expect_failure,moved_macro,frozen-design-check,FROZEN_LAYOUT=$(NEGATIVE_DIR)/inputs/moved_macro.def,^FAIL 2 differences)
+endif
 	@passed=$$(grep -c ' PASS, ' $(NEGATIVE_DIR)/results.txt); failed=$$(grep -vc ' PASS, ' $(NEGATIVE_DIR)/results.txt); \
-	echo "$$passed passed, $$failed failed"; test $$failed -eq 0 -a $$passed -eq 5
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0 -a $$passed -eq $(words $(OWN_CHECKS))
