@@ -6,11 +6,13 @@ patience = 2
 
 [vars]
 revision = "base"
+layout = "build/$revision/layout"
+stage = "9_final"
 
 [files]
 synth = "build/$revision/synth/jpp_slice.v"
-def = "build/$revision/layout/9_final.def"
-gds = "build/$revision/layout/jpp_slice.gds"
+def = "$layout/$stage.def"
+gds = "$layout/jpp_slice.gds"
 
 [[mode]]
 name = "func"
