@@ -59,91 +59,11 @@ foreach gate $gates {
     [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
 }
 
-# The macros' clock pins leave the net while the tree is built and are hung
-# on its register leaves afterwards. On one macro tree they would be clocked
-# well ahead of their flops and need far more hold buffers.
-set macro_clocks {}
-foreach inst [macro_instances] {
-  set iterm [$inst findITerm clk]
-  lappend macro_clocks [list $iterm [$iterm getNet]]
-  $iterm disconnect
-}
-
+# The macros' clock pins stay on the net, so the tree builder balances
+# them with the registers. Their view gives no insertion delay, which is
+# right for it: its setup and clock-to-output arcs start at the pin.
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_tree_buffers \
   -max_skew $clock_skew_aim_ps
-
-# leaf nets of each macro's tree, by the flop clock pins that they drive
-proc clock_leaves {net} {
-  set leaves {}
-  set front [list $net]
-  while {[llength $front]} {
-    set next {}
-    foreach net $front {
-      set drives_flops 0
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] && ![$iterm isClocked]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$iterm isClocked] && [$master isSequential]} {
-          set drives_flops 1
-        } elseif {[regexp {^(BUF|CKINV|INV)} [$master getName]] && [$iterm isInputSignal]} {
-          lappend next [[$inst getFirstOutput] getNet]
-        }
-      }
-      if {$drives_flops} {
-        lappend leaves $net
-      }
-    }
-    set front $next
-  }
-  return $leaves
-}
-
-# Each macro gets a buffer of its own, driven from the net above the nearest
-# leaf, so that it is clocked about as that leaf's flops are. The buffer stands
-# beside the leaf buffer and drives the wire to the macro itself. Placed at
-# the macro, it hung up to 130 um of wire on the leaf's input, and the flops of
-# that leaf came 50 to 65 ps late, outside the port skew window.
-# The leaves are listed before any macro buffer is added.
-foreach macro_clock $macro_clocks {
-  set root [lindex $macro_clock 1]
-  if {![info exists leaves($root)]} {
-    set leaves($root) [clock_leaves $root]
-  }
-}
-set index 0
-foreach macro_clock $macro_clocks {
-  lassign $macro_clock iterm root
-  lassign [$iterm getAvgXY] - x y
-  set best ""
-  set best_distance 0
-  foreach leaf $leaves($root) {
-    lassign [[$leaf getFirstOutput] getAvgXY] - leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "clock: no register leaf under [$root getName]"
-  }
-  set leaf_buffer [[$best getFirstOutput] getInst]
-  set parent [[$leaf_buffer findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] "macro_clock_buffer_$index"]
-  set net [odb::dbNet_create $block "macro_clock_$index"]
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  set leaf_box [$leaf_buffer getBBox]
-  $buffer setLocation [$leaf_box xMax] [$leaf_box yMin]
-  $buffer setPlacementStatus PLACED
-  puts [format "clock: [string map {\\ {}} [[$iterm getInst] getName]] beside leaf %s, %.1f um away" \
-    [$best getName] [expr {$best_distance / double($dbu)}]]
-  incr index
-}
 global_connect
 detailed_placement
 
