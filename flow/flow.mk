@@ -73,6 +73,13 @@ $(LAYOUT_BUILD)/images/%.png: scripts/layout_images.tcl $(LAYOUT_BUILD)/%.def
 	  LAYOUT_IMAGE=$(abspath $@) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  openroad -no_splash -exit scripts/layout_images.tcl > $(LAYOUT_BUILD)/images/$*.log 2>&1
 
+# The floorplan picture needs the viewer itself (-gui) for its labels and highlights.
+$(LAYOUT_BUILD)/images/floorplan.png: scripts/floorplan_image.tcl $(LAYOUT_BUILD)/9_final.def
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(@D)) LAYOUT_DEF=$(abspath $(LAYOUT_BUILD)/9_final.def) \
+	  LAYOUT_IMAGE=$(abspath $@) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -gui -no_splash -exit scripts/floorplan_image.tcl > $(@D)/floorplan.log 2>&1
+
 $(LAYOUT_BUILD)/6_place.def $(LAYOUT_BUILD)/6_place.v: $(LAYOUT_BUILD)/6_place.odb
 $(LAYOUT_BUILD)/2_scan_swap.def: $(LAYOUT_BUILD)/2_scan_swap.odb
 
@@ -91,7 +98,8 @@ layout-clock: $(LAYOUT_BUILD)/7_clock.odb
 layout-route: $(LAYOUT_BUILD)/8_route.odb
 layout-final: $(LAYOUT_BUILD)/9_final.odb
 layout-gds: $(LAYOUT_BUILD)/jpp_slice.gds
-layout-images: $(LAYOUT_BUILD)/images/6_place.png $(LAYOUT_BUILD)/images/9_final.png
+layout-images: $(LAYOUT_BUILD)/images/6_place.png $(LAYOUT_BUILD)/images/9_final.png \
+	$(LAYOUT_BUILD)/images/floorplan.png
 layout-eco: $(LAYOUT_BUILD)/10_eco.odb
 layout-activity: $(LAYOUT_ACTIVITY)
 
