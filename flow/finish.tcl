@@ -1,10 +1,18 @@
 # Fill, final reports, IR drop and the hand-off DEF and netlist
 set power_corner typical
 source $::env(FLOW_DIR)/setup.tcl
-open_stage 8_route 1
+
+# An ECO finishes its own routed database here too, named with its result in
+# FINISH_STAGES.
+set routed_stage 8_route
+set final_stage 9_final
+if {[info exists ::env(FINISH_STAGES)]} {
+  lassign $::env(FINISH_STAGES) routed_stage final_stage
+}
+open_stage $routed_stage 1
 
 # Outputs of an earlier run go first, so that a failed stage leaves none.
-set outputs {9_final.odb 9_final.def 9_final.v 9_final_power.v 9_final.spef}
+set outputs [lmap suffix {.odb .def .v _power.v .spef} {string cat $final_stage $suffix}]
 foreach name $outputs {
   file delete $layout_dir/$name
 }
@@ -76,9 +84,9 @@ if {[llength $bare]} {
 
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches.
-save_stage 9_final 1
-write_verilog $layout_dir/9_final.v
-write_verilog -include_pwr_gnd -remove_cells $fill_cells $layout_dir/9_final_power.v
+save_stage $final_stage 1
+write_verilog $layout_dir/$final_stage.v
+write_verilog -include_pwr_gnd -remove_cells $fill_cells $layout_dir/${final_stage}_power.v
 
 # Timing on extracted wires
 #
@@ -86,9 +94,9 @@ write_verilog -include_pwr_gnd -remove_cells $fill_cells $layout_dir/9_final_pow
 # back, so the final timing of earlier runs saw no wires at all. Every
 # corner reads the one file, because the kit has one set of rules.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $layout_dir/9_final.spef
+write_spef $layout_dir/$final_stage.spef
 foreach corner [dict keys $corner_tags] {
-  read_spef -corner $corner $layout_dir/9_final.spef
+  read_spef -corner $corner $layout_dir/$final_stage.spef
 }
 read_budgets
 report_stage "final"

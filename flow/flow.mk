@@ -57,10 +57,30 @@ $(LAYOUT_ACTIVITY): $(WORKLOAD_FILES)
 
 $(LAYOUT_BUILD)/9_final.def $(LAYOUT_BUILD)/9_final.v: $(LAYOUT_BUILD)/9_final.odb
 
-# An ECO runs its own script (ECO_SCRIPT) on the final database.
-$(LAYOUT_BUILD)/10_eco.odb: $(LAYOUT_BUILD)/stamps/eco.sha256 $(LAYOUT_BUILD)/9_final.odb $(ECO_SCRIPT)
+# ECO on the final database
+#
+# The ECO is timed with sign-off's extraction of the final layout
+# (ECO_PARASITICS), so make never rebuilds the final stage for it, and the
+# stamp fails unless sign-off's report beside the parasitics names the final
+# DEF's sum. The stamp holds the sums of the database, the parasitics and the
+# ECO's own script (ECO_SCRIPT).
+ECO_PARASITICS ?= build/signoff/$(REVISION)/parasitics
+ECO_INPUTS = $(LAYOUT_BUILD)/9_final.odb $(ECO_SCRIPT) $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef
+
+$(LAYOUT_BUILD)/stamps/eco.sha256: FORCE
 	@test -n "$(ECO_SCRIPT)" || { echo "layout-eco needs ECO_SCRIPT"; exit 1; }
-	ECO_SCRIPT=$(abspath $(ECO_SCRIPT)) $(LAYOUT_ENV) $(LAYOUT_RUN) $(LAYOUT_BUILD)/10_eco.log flow/eco.tcl
+	@sum=$$(sha256sum < $(LAYOUT_BUILD)/9_final.def | cut -d' ' -f1) && grep -q "\"$$sum\"" $(ECO_PARASITICS)/../report.json \
+	  || { echo "layout-eco: $(ECO_PARASITICS) is not sign-off's extraction of $(LAYOUT_BUILD)/9_final.def"; exit 1; }
+	$(call refresh_stamp,$@,flow/eco.tcl $(LAYOUT_COMMON) $(ECO_INPUTS),$(LAYOUT_VERSION))
+
+$(LAYOUT_BUILD)/10_eco_route.odb: $(LAYOUT_BUILD)/stamps/eco.sha256
+	ECO_SCRIPT=$(abspath $(ECO_SCRIPT)) ECO_PARASITICS=$(abspath $(ECO_PARASITICS)) \
+	  $(LAYOUT_ENV) $(LAYOUT_RUN) $(LAYOUT_BUILD)/10_eco_route.log flow/eco.tcl
+
+$(LAYOUT_BUILD)/10_eco.odb: $(LAYOUT_BUILD)/10_eco_route.odb $(LAYOUT_BUILD)/stamps/finish.sha256
+	FINISH_STAGES="10_eco_route 10_eco" $(LAYOUT_ENV) $(LAYOUT_RUN) $(LAYOUT_BUILD)/10_eco.log flow/finish.tcl
+
+$(LAYOUT_BUILD)/10_eco.def $(LAYOUT_BUILD)/10_eco.v: $(LAYOUT_BUILD)/10_eco.odb
 
 # GDS merge and pictures
 $(LAYOUT_BUILD)/jpp_slice.gds: scripts/merge_gds.py $(LAYOUT_BUILD)/9_final.def
