@@ -175,6 +175,186 @@ layout's finish stage refuses a layout over that limit. The top's drop down
 to the straps comes on top of it, so the top's grid has to stay within what
 the chip's budget leaves after the block's 3%.
 
+Power
+-----
+
+The tables give the block's power for the chip's budget. Full load is the
+testbench's streaming window (1,153 to 7,630 ns, one record every three
+cycles), and idle is the window after it with the clocks running and no
+request (7,638 to 9,558 ns). Both come from the workload run on the routed
+netlist with the clock at 0.9375 ns, timed with the layout's own
+extraction. Clock network, registers and combinational logic are internal
+and switching power, and the leakage of every standard cell is in its own
+column. The base figures are from the layout of run ``base_run15`` and the
+final ones from ``final_run7`` (``make power-table``).
+
+.. list-table:: Base revision (mW)
+   :header-rows: 1
+   :widths: 10 16 9 9 9 9 10 10 9 9
+
+   * - Window
+     - Corner
+     - Clock network
+     - Registers
+     - Logic
+     - Cell leakage
+     - Standard cells
+     - Macros, Liberty
+     - Macros, 18 x 2.0
+     - Total
+   * - idle
+     - SS, 0.63 V, 100 C
+     - 0.79
+     - 0.47
+     - 0.01
+     - 2.12
+     - 3.38
+     - 53.97 (est.)
+     - 36.00
+     - 93.35 (est.)
+   * - idle
+     - TT, 0.70 V, 25 C
+     - 1.00
+     - 0.58
+     - 0.01
+     - 0.31
+     - 1.91
+     - 53.97 (est.)
+     - 36.00
+     - 91.87 (est.)
+   * - idle
+     - FF, 0.77 V, 0 C
+     - 1.27
+     - 0.75
+     - 0.01
+     - 0.20
+     - 2.22
+     - 53.97 (est.)
+     - 36.00
+     - 92.19 (est.)
+   * - full load
+     - SS, 0.63 V, 100 C
+     - 5.96
+     - 16.35
+     - 21.88
+     - 1.33
+     - 45.52
+     - 54.42 (est.)
+     - 36.00
+     - 135.94 (est.)
+   * - full load
+     - TT, 0.70 V, 25 C
+     - 7.64
+     - 20.17
+     - 25.38
+     - 0.20
+     - 53.39
+     - 54.43 (est.)
+     - 36.00
+     - 143.81 (est.)
+   * - full load
+     - FF, 0.77 V, 0 C
+     - 9.92
+     - 25.93
+     - 33.22
+     - 0.12
+     - 69.19
+     - 54.43 (est.)
+     - 36.00
+     - 159.62 (est.)
+
+.. list-table:: Final revision (mW)
+   :header-rows: 1
+   :widths: 10 16 9 9 9 9 10 10 9 9
+
+   * - Window
+     - Corner
+     - Clock network
+     - Registers
+     - Logic
+     - Cell leakage
+     - Standard cells
+     - Macros, Liberty
+     - Macros, 18 x 2.0
+     - Total
+   * - idle
+     - SS, 0.63 V, 100 C
+     - 0.72
+     - 0.46
+     - 0.01
+     - 2.60
+     - 3.79
+     - 53.97 (est.)
+     - 36.00
+     - 93.76 (est.)
+   * - idle
+     - TT, 0.70 V, 25 C
+     - 0.91
+     - 0.58
+     - 0.01
+     - 0.40
+     - 1.89
+     - 53.97 (est.)
+     - 36.00
+     - 91.86 (est.)
+   * - idle
+     - FF, 0.77 V, 0 C
+     - 1.15
+     - 0.74
+     - 0.01
+     - 0.25
+     - 2.15
+     - 53.97 (est.)
+     - 36.00
+     - 92.11 (est.)
+   * - full load
+     - SS, 0.63 V, 100 C
+     - 5.84
+     - 18.11
+     - 25.18
+     - 1.58
+     - 50.70
+     - 54.49 (est.)
+     - 36.00
+     - 141.18 (est.)
+   * - full load
+     - TT, 0.70 V, 25 C
+     - 7.49
+     - 22.37
+     - 28.63
+     - 0.24
+     - 58.73
+     - 54.49 (est.)
+     - 36.00
+     - 149.22 (est.)
+   * - full load
+     - FF, 0.77 V, 0 C
+     - 9.70
+     - 28.72
+     - 37.48
+     - 0.15
+     - 76.06
+     - 54.49 (est.)
+     - 36.00
+     - 166.55 (est.)
+
+The macro figures are estimates. The kit's ``fakeram7_64x256`` has one
+typical view (0.70 V, 25 C), which serves every corner, and most of its
+power is internal power on the clock pin, so it barely changes between the
+windows. The specification counts each macro at 2.0 mW for the drop
+analysis. The total adds both, as sign-off does: its ``power_mw`` is the
+Liberty power of every instance in the full-load window at TT plus 2.0 mW a
+macro (142.9 mW for the base layout and 148.2 mW for the final one). Our
+table reads 0.9 mW more there, because it takes the activity of its own
+netlist run where sign-off runs the workload again.
+
+The chip's budget should take the totals: about 144 mW (base) and 149 mW
+(final) for a working slice at TT, up to 160 and 167 mW at FF, and about
+92 to 94 mW for a parked slice at any corner. These totals count the macros
+twice over (their view and the allowance) and are meant as an upper bound
+until the SRAM has a characterised view. The standard cells alone are
+1.9 mW idle and 53.4 mW (base) or 58.7 mW (final) under load at TT.
+
 Clocks
 ------
 

@@ -27,3 +27,8 @@ base_run13,2026-12-26,65d08c6,place (stopped),26.7,0,-3.0,,,,,"clean folder, SLV
 base_run14,2026-12-26,65d08c6,final,10.2,0,7.3,0,0,13081,26.5,"clean folder, SLVT and its weak cells free from the settings (flow f2fda60); routed DEF identical to base_run12"
 final_run6,2026-12-26,65d08c6,final,10.3,0,7.1,0,0,14998,26.4,"clean folder, flow f2fda60; routed DEF identical to final_run4"
 release_2,2026-12-26,65d08c6,sign-off (both),12.3,0,7.3,0,0,12948,26.5,"make signoff from a clean clone of 6ffc7cb: base and final SIGNOFF PASS with the recorded figures matched, own checks pass on both; final setup +17.4 ps, hold +7.0 ps"
+base_clock1,2026-12-26,65d08c6,clock (trial),0.9,0,5.4,,,,,"clock stage alone on the base_run12 placement with the macros left on the clock net: macros estimated at 460 to 481 ps against registers at 457 to 480 ps at SS"
+base_run15,2026-12-26,65d08c6,final,12.0,0,7.2,0,0,13232,24.7,"flow cd37426, macros balanced by the tree builder: skew over registers and macros 62.6 ps at SS (was 227.9), hold buffers 4,079 at the clock stage and 4,279 at routing"
+final_run7,2026-12-26,65d08c6,final,10.4,0,7.6,0,0,14255,29.1,"flow cd37426: skew over registers and macros 69.1 ps at SS (was 333.5), hold buffers 4,919 and 4,514 (were 9,566 and 6,553)"
+final_signoff_3,2026-12-26,65d08c6,sign-off,12.1,0,7.5,0,0,14255,29.1,"whole sign-off on final_run7 with --record: SIGNOFF PASS, 29 passed, frozen holds V7 to M9 too; IR 0.27%, port skew 29.4 ps"
+base_signoff_7,2026-12-26,65d08c6,sign-off,15.0,0,7.3,0,0,13232,24.7,"whole sign-off on base_run15 with --record: SIGNOFF PASS, 28 passed; IR 0.28%, port skew 19.2 ps"
