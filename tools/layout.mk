@@ -22,3 +22,6 @@ $(LAYOUT_SIM_TOOL) sim --top jpp_slice_tb --top activity_dump -nospecify --times
 	|| { tail -20 $(1); rm -f $(2); exit 1; }
 grep -qx 'BENCH PASS' $(1) || { tail -20 $(1); rm -f $(2); exit 1; }
 endef
+
+# laypnr's own commands, behind procedures that the layout stages call
+LAYOUT_HOOKS := tools/layout_hooks.tcl tools/read_activity.tcl
