@@ -62,8 +62,7 @@ foreach gate $gates {
 # The macros' clock pins stay on the net, so the tree builder balances
 # them with the registers. Their view gives no insertion delay, which is
 # right for it: its setup and clock-to-output arcs start at the pin.
-clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_tree_buffers \
-  -max_skew $clock_skew_aim_ps
+build_clock_tree $clock_buffer $clock_tree_buffers $clock_skew_aim_ps
 global_connect
 detailed_placement
 

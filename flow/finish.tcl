@@ -163,10 +163,9 @@ dict for {corner pins} [::clock_arrival::sinks core_clk] {
 # window in which records stream. The propagated default activity gave the
 # combinational logic 414 mW against the workload's 25 mW, and 5.6% of drop.
 set ps_per_ns 1000
-read_vcd -nets -scope $activity_scope \
-  -begin_time [expr {round([dict get $window load_start_ns] * $ps_per_ns)}] \
-  -end_time [expr {round([dict get $window load_end_ns] * $ps_per_ns)}] \
-  $::env(LAYOUT_ACTIVITY)
+read_window_activity $::env(LAYOUT_ACTIVITY) $activity_scope \
+  [expr {round([dict get $window load_start_ns] * $ps_per_ns)}] \
+  [expr {round([dict get $window load_end_ns] * $ps_per_ns)}]
 report_activity_annotation
 foreach inst [macro_instances] {
   set_pdnsim_inst_power -inst [$inst getName] -power $macro_power_w -corner $power_corner

@@ -7,12 +7,13 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LAYOUT_BUILD ?= $(BUILD)/layout
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC ?= $(SDC_FLOW)
-LAYOUT_COMMON := flow/setup.tcl flow/settings.tcl flow/pins.tcl $(SDC_FILES)
+LAYOUT_COMMON := flow/setup.tcl flow/settings.tcl flow/pins.tcl $(LAYOUT_HOOKS) $(SDC_FILES)
 
 LAYOUT_ACTIVITY_DIR := $(LAYOUT_BUILD)/activity
 LAYOUT_ACTIVITY := $(LAYOUT_ACTIVITY_DIR)/workload.vcd
 
 LAYOUT_ENV = FLOW_DIR=$(abspath flow) \
+	LAYOUT_HOOKS="$(abspath $(LAYOUT_HOOKS))" \
 	LAYOUT_DIR=$(abspath $(LAYOUT_BUILD)) \
 	PLATFORM_DIR=$(PLATFORM_DIR) \
 	LAYOUT_SDC=$(abspath $(LAYOUT_SDC)) \

@@ -83,7 +83,7 @@ foreach net_name {VDD VSS} {
         if {[[$via getBottomLayer] getName] ne "M6"} {
           continue
         }
-        set y [$box yCenter]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
         set inside 0
         foreach span $spans {
           if {$y >= [lindex $span 0] && $y <= [lindex $span 1]} {

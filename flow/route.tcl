@@ -34,9 +34,8 @@ unset_dont_use *_SL
 
 # Hold into the macros met on global routes and missed by up to 62 ps once
 # extracted, so the routed design is repaired on extracted wires as well.
-repair_routed_timing -setup_margin $route_setup_margin_ps -hold_margin $hold_margin_ps \
-  -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
-  -route_args [list -bottom_routing_layer $bottom -top_routing_layer $top]
+repair_extracted_timing $route_setup_margin_ps $hold_margin_ps \
+  $platform_dir/rcx_patterns.rules $bottom $top
 
 # The kit has no antenna rules, so this is expected to find nothing.
 set antennas [check_antennas -report_file $layout_dir/antenna.rpt]

@@ -6,6 +6,11 @@ set platform_dir $::env(PLATFORM_DIR)
 set sdc_file $::env(LAYOUT_SDC)
 source $flow_dir/settings.tcl
 
+# The router's own commands, behind procedures with the project's names
+foreach hook $::env(LAYOUT_HOOKS) {
+  source $hook
+}
+
 # technology and cells
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
