@@ -118,6 +118,18 @@ equiv-placed: $(EQUIV_DIR)/placed.pass
 .PHONY: all synth sdc-check equiv-synth equiv-placed FORCE
 FORCE:
 
+# Pictures of the routed layout for runs/images, reduced to 900 pixels and a
+# palette with ImageMagick, and the floorplan picture as drawn
+RUN_IMAGES := final final_congestion final_density
+
+run-images: layout-images
+	for image in $(RUN_IMAGES); do \
+	  convert $(LAYOUT_BUILD)/images/9_$$image.png -resize 900x -colors 256 PNG8:runs/images/$(REVISION)_$$image.png; \
+	done
+	cp $(LAYOUT_BUILD)/images/floorplan.png runs/images/$(REVISION)_floorplan.png
+
+.PHONY: run-images
+
 # landing checks: model, vectors, unit benches, the testbench under sign-off,
 # the flow through placement, equivalence of the placed netlist and the early
 # sign-off of its constraints
@@ -144,10 +156,13 @@ signoff:
 	  $(MAKE) REVISION=$$revision signoff-revision || status=1; \
 	done; exit $$status
 
+# SIGNOFF_ARGS=--release applies the release bars.
+SIGNOFF_ARGS ?=
+
 signoff-revision:
 	$(MAKE) synth layout-final layout-gds layout-images handoff
 	@status=0; \
-	signoff run signoff/jpp_slice.toml -D revision=$(REVISION) -j $(SIGNOFF_JOBS) --out build/signoff/$(REVISION) || status=1; \
+	signoff run signoff/jpp_slice.toml -D revision=$(REVISION) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out build/signoff/$(REVISION) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

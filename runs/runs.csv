@@ -32,3 +32,6 @@ base_run15,2026-12-26,65d08c6,final,12.0,0,7.2,0,0,13232,24.7,"flow cd37426, mac
 final_run7,2026-12-26,65d08c6,final,10.4,0,7.6,0,0,14255,29.1,"flow cd37426: skew over registers and macros 69.1 ps at SS (was 333.5), hold buffers 4,919 and 4,514 (were 9,566 and 6,553)"
 final_signoff_3,2026-12-26,65d08c6,sign-off,12.1,0,7.5,0,0,14255,29.1,"whole sign-off on final_run7 with --record: SIGNOFF PASS, 29 passed, frozen holds V7 to M9 too; IR 0.27%, port skew 29.4 ps"
 base_signoff_7,2026-12-26,65d08c6,sign-off,15.0,0,7.3,0,0,13232,24.7,"whole sign-off on base_run15 with --record: SIGNOFF PASS, 28 passed; IR 0.28%, port skew 19.2 ps"
+base_run16,2026-12-26,65d08c6,final,12.0,0,7.2,0,0,13232,24.7,"flow with the router's own commands behind hooks in tools/: routed DEF identical to base_run15"
+final_run8,2026-12-26,65d08c6,final,10.4,0,7.6,0,0,14255,29.1,"flow with the router's own commands behind hooks in tools/: routed DEF identical to final_run7"
+base_eco1,2026-12-26,65d08c6,ECO,16.0,0,7.3,0,0,,24.7,"make layout-eco with eco/timing_repair.tcl on a copy of base_run16, sign-off parasitics: nothing to fix, 260 hold pads added and 23 resized, 669 nets rerouted; slack, electrical, routing and drc pass"
