@@ -72,7 +72,62 @@ for.
 The functional and shift constraints source ``/opt/signoff/sdc.tcl`` of the
 sign-off installation for ``at_mean_arrival``, which places the port budgets
 on the register whose clock arrives nearest the mean. A top that reads these
-files needs that file, or must set the budgets against its own reference.
+files needs that file. A top without it reads the standalone files below.
+
+Standalone constraints
+----------------------
+
+For a top without the sign-off installation, ``make handoff`` also writes
+each mode's constraints at each hand-off corner as plain SDC, with the port
+budgets written out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - File
+     - Mode
+     - Corners
+   * - ``sdc_standalone/jpp_slice.func_<corner>.sdc``
+     - func
+     - ``ss``, ``tt``, ``ff``
+   * - ``sdc_standalone/jpp_slice.shift_<corner>.sdc``
+     - shift
+     - ``ss``, ``tt``, ``ff``
+
+Each file holds what the timer kept after reading the sign-off file on the
+routed layout at that corner: clocks, uncertainty, case analysis, derates,
+drivers, loads and port delays. Neither mode has timing exceptions. Every
+port delay carries a ``-reference_pin``, the clock pin of the register that
+the budget script found nearest the mean clock arrival. That register changes from
+corner to corner, so there is one file for each corner. The first line names
+the generator and the layout, and the header gives each clock's reference
+register and mean arrival, for example:
+
+.. code-block:: tcl
+
+   #   core_clk: u_step_unit.u_cube.full[38]$_DFF_P_/CLK, mean arrival 426.4 ps
+
+The pin names are those inside the block, so a top that reads the files in
+its own scope must put the block's instance path in front of them. The files
+follow the layout and are written again with every new one.
+
+The budgets were checked in OpenSTA, which the sign-off also uses. It times an
+output against the reference pin's late clock arrival. The layout tool's timer
+takes the early arrival there, and reported about 55 ps less slack at
+``pred_data[3]`` at SS in a base layout, so a top timed in another tool should
+be checked for this.
+
+``make handoff`` times every mode and corner twice on ``jpp_slice.v`` with
+that corner's SPEF, each time in an openroad session of its own: once with the
+sign-off constraints, and once with the standalone file in a session that
+must end without any of the budget script's procedures. It compares the worst setup and
+hold slack, and the setup and hold slack at every port and at every pin with a
+timing check (43,609 names). Every difference must be 1 ps or less, and no
+standalone file may mention ``/opt/signoff`` or a proc of the budget script. The table
+is written to ``work/check_sdc.log``. ``make handoff-negative`` shows the
+comparison failing on three bad copies of ``jpp_slice.func_ss.sdc``: one output
+delay 5 ps later, one input budget dropped, and the budget script sourced.
 
 Outline
 -------
@@ -412,9 +467,9 @@ input at least until the block's registers have their clock edge, and may
 capture each output at that edge.
 
 For example, ``refill_data`` may reach its pin up to 420 ps after the core
-clock edge reaches the block's registers on average. In a routed base layout
-that mean was 392 ps after the edge at ``clk`` at SS, 276 ps at TT and
-210 ps at FF, so the loader's launching register, clocked at the same time,
+clock edge reaches the block's registers on average. In the base layout of
+the release (``base_run16``) that mean is 426 ps after the edge at ``clk``
+at SS, 301 ps at TT and 230 ps at FF, so the loader's launching register, clocked at the same time,
 has about 420 ps to get its data to the pin. We print the mean of each
 layout and corner into ``build/<revision>/handoff/work/timing_<corner>.log``,
 and the top should clock the registers that face the block at about that
@@ -548,9 +603,9 @@ Limits of the views
   corner, so the models are estimates inside the record store.
 * The models were not compared against flat timing of the top with the
   block's netlist and SPEF.
-* The constraint files are copied as sign-off reads them and are not read
-  back on the routed netlist here. The project's constraint check reads each
-  mode on the synthesized netlist.
+* The sign-off constraint files are copied as sign-off reads them. The
+  standalone files are read back on the routed netlist and compared with
+  them (see "Standalone constraints"), but no top has read them yet.
 
 Sources
 -------

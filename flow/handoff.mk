@@ -43,10 +43,20 @@ HANDOFF_ENV = FLOW_DIR=$(abspath flow) \
 
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/jpp_slice_$(corner).lib)
 HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/jpp_slice_$(corner).spef)
+HANDOFF_SIGNOFF_SDC := $(addprefix $(HANDOFF_DIR)/sdc/,$(notdir $(HANDOFF_SDC_FILES)))
+
+# standalone constraints, one file for each mode and corner
+HANDOFF_MODES := func shift
+HANDOFF_PAIRS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+HANDOFF_STANDALONE_DIR := $(HANDOFF_DIR)/sdc_standalone
+HANDOFF_STANDALONE := $(foreach pair,$(HANDOFF_PAIRS),$(HANDOFF_STANDALONE_DIR)/jpp_slice.$(pair).sdc)
+HANDOFF_SDC_WORK := $(HANDOFF_WORK)/sdc
+HANDOFF_SLACKS := $(foreach kind,signoff standalone,$(foreach pair,$(HANDOFF_PAIRS),$(HANDOFF_SDC_WORK)/$(kind)_$(pair).slacks))
+
 HANDOFF_VIEWS := $(HANDOFF_DIR)/jpp_slice.gds $(HANDOFF_DIR)/jpp_slice.lef \
 	$(HANDOFF_DIR)/jpp_slice.v $(HANDOFF_DIR)/jpp_slice_physical.v \
-	$(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(addprefix $(HANDOFF_DIR)/sdc/,$(notdir $(HANDOFF_SDC_FILES)))
-HANDOFF_CHECKS := $(foreach check,gds lef liberty sta,$(HANDOFF_WORK)/check_$(check).log)
+	$(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SIGNOFF_SDC) $(HANDOFF_STANDALONE)
+HANDOFF_CHECKS := $(foreach check,gds lef liberty sta sdc,$(HANDOFF_WORK)/check_$(check).log)
 
 $(HANDOFF_WORK)/inputs.sha256: FORCE
 	$(call refresh_stamp,$@,flow/handoff.tcl flow/handoff_timing.tcl flow/settings.tcl,$(HANDOFF_VERSION))
@@ -83,6 +93,33 @@ $(HANDOFF_DIR)/sdc/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
+# The standalone constraints are written in openroad, as sign-off times the
+# layout there. In the layout tool's session the budget script takes its other
+# branch, which chose other reference registers and a mean arrival 16 ps
+# earlier at SS on the base layout.
+$(HANDOFF_WORK)/sdc_inputs.sha256: FORCE
+	$(call refresh_stamp,$@,flow/handoff_sdc.tcl flow/handoff_libraries.tcl flow/settings.tcl /opt/signoff/sdc.tcl,openroad -version)
+
+# $(call handoff_standalone,MODE,CORNER)
+# Warning 1212 is the kit's Liberty, and 1521 the gates' test enables that the
+# shift constraints hold low against the propagated scan_en.
+define handoff_standalone
+$(HANDOFF_STANDALONE_DIR)/jpp_slice.$(1)_$(2).sdc: $(HANDOFF_WORK)/sdc_inputs.sha256 $(HANDOFF_DEF) \
+		$(HANDOFF_DIR)/jpp_slice_$(2).spef $(HANDOFF_SIGNOFF_SDC)
+	@mkdir -p $$(@D) $(HANDOFF_SDC_WORK)
+	$(HANDOFF_ENV) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC=$(HANDOFF_DIR)/sdc/jpp_slice.$(1).sdc \
+		LAYOUT_DEF=$(HANDOFF_DEF) HANDOFF_LAYOUT_NAME=$(HANDOFF_DEF) HANDOFF_SPEF=$(HANDOFF_DIR)/jpp_slice_$(2).spef \
+		HANDOFF_SDC_OUT=$$@ timeout $(HANDOFF_TIMEOUT) taskset -c $(HANDOFF_CPUS) \
+		openroad -threads $(HANDOFF_THREADS) -no_splash -exit flow/handoff_sdc.tcl \
+		> $(HANDOFF_SDC_WORK)/generate_$(1)_$(2).log 2>&1 \
+		|| { grep -v STA-1212 $(HANDOFF_SDC_WORK)/generate_$(1)_$(2).log | tail -20; rm -f $$@; exit 1; }
+	if grep -E '^(\[ERROR|\[WARNING|Error)' $(HANDOFF_SDC_WORK)/generate_$(1)_$(2).log | grep -vE 'STA-(1212|1521)\]'; then \
+		rm -f $$@; exit 1; fi
+	grep '^handoff:' $(HANDOFF_SDC_WORK)/generate_$(1)_$(2).log
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(eval $(call handoff_standalone,$(mode),$(corner)))))
+
 # checks
 # A failed check takes its log and the sums of the views away, so that no earlier
 # pass stands for the new views.
@@ -111,6 +148,88 @@ $(HANDOFF_WORK)/check_sta.log: $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_DIR)/j
 		> $@.new 2>&1 || { grep -v '^Warning 1212' $@.new | tail -30; $(handoff_failed); }
 	if grep -E '^(Error|Warning)' $@.new | grep -v '^Warning 1212:'; then $(handoff_failed); fi
 	mv $@.new $@
+
+# Each mode and corner is timed on the routed netlist and the hand-off's SPEF
+# twice, each in a session of its own: once with the sign-off constraints and
+# the budget script, and once with the standalone ones, in a session that must end
+# without any of the budget script's procedures. The sessions run in openroad, because in
+# sta the budget script counts the macros' clock pins into the mean, which moved the
+# reference register and the port slack by up to 1 ps against sign-off.
+$(HANDOFF_WORK)/sdc_check_inputs.sha256: FORCE
+	$(call refresh_stamp,$@,flow/handoff_sdc_check.tcl flow/handoff_libraries.tcl flow/settings.tcl /opt/signoff/sdc.tcl,openroad -version)
+
+# $(call handoff_slack_run,SLACKS,KIND,CORNER,SDC) writes SLACKS and its log beside it
+handoff_slack_run = FLOW_DIR=$(abspath flow) PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_CORNER=$(3) \
+	HANDOFF_SDC_KIND=$(2) HANDOFF_SDC=$(4) HANDOFF_NETLIST=$(HANDOFF_DIR)/jpp_slice.v \
+	HANDOFF_SPEF=$(HANDOFF_DIR)/jpp_slice_$(3).spef HANDOFF_SLACKS=$(1) \
+	timeout $(HANDOFF_TIMEOUT) taskset -c $(HANDOFF_CPUS) openroad -threads $(HANDOFF_THREADS) -no_splash \
+	-exit flow/handoff_sdc_check.tcl > $(1:.slacks=.log) 2>&1
+
+# $(call handoff_slack_session,KIND,MODE,CORNER,SDC,PREREQUISITES)
+define handoff_slack_session
+$(HANDOFF_SDC_WORK)/$(1)_$(2)_$(3).slacks: $(HANDOFF_WORK)/sdc_check_inputs.sha256 $(HANDOFF_DIR)/jpp_slice.v \
+		$(HANDOFF_DIR)/jpp_slice_$(3).spef $(5)
+	@mkdir -p $$(@D)
+	$$(call handoff_slack_run,$$@,$(1),$(3),$(4)) \
+		|| { grep -v STA-1212 $$(@:.slacks=.log) | tail -20; $$(handoff_failed); }
+	if grep -E '^(\[ERROR|\[WARNING|Error)' $$(@:.slacks=.log) | grep -vE 'STA-(1212|1521)\]'; then $$(handoff_failed); fi
+	grep '^handoff:' $$(@:.slacks=.log)
+endef
+handoff_signoff_sdc = $(HANDOFF_DIR)/sdc/jpp_slice.$(1).sdc
+handoff_standalone_sdc = $(HANDOFF_STANDALONE_DIR)/jpp_slice.$(1)_$(2).sdc
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(eval $(call handoff_slack_session,signoff,$(mode),$(corner),$(call handoff_signoff_sdc,$(mode)),$(HANDOFF_SIGNOFF_SDC)))\
+	$(eval $(call handoff_slack_session,standalone,$(mode),$(corner),$(call handoff_standalone_sdc,$(mode),$(corner)),$(call handoff_standalone_sdc,$(mode),$(corner))))))
+
+# $(call handoff_compare,SIGNOFF_DIR,STANDALONE_DIR,SDC_DIR,MODES,CORNERS)
+handoff_compare = python3 flow/handoff_check.py sdc --signoff-dir $(1) --standalone-dir $(2) --sdc-dir $(3) \
+	--modes $(4) --corners $(5)
+
+$(HANDOFF_WORK)/check_sdc.log: $(HANDOFF_STANDALONE) $(HANDOFF_SLACKS) flow/handoff_check.py
+	$(call handoff_compare,$(HANDOFF_SDC_WORK),$(HANDOFF_SDC_WORK),$(HANDOFF_STANDALONE_DIR),$(HANDOFF_MODES),$(HANDOFF_CORNERS)) \
+		> $@.new 2>&1 || { cat $@.new; $(handoff_failed); }
+	mv $@.new $@
+	cat $@
+
+# Negative run of the comparison on the functional mode at SS. Each fault must
+# fail it: one output delay 5 ps later, one input budget line dropped, and the
+# budget script sourced, which the standalone session must also refuse.
+HANDOFF_NEGATIVE := $(HANDOFF_WORK)/negative
+HANDOFF_NEGATIVE_SDC := $(HANDOFF_STANDALONE_DIR)/jpp_slice.func_ss.sdc
+
+handoff-negative: $(HANDOFF_NEGATIVE_SDC) $(HANDOFF_SDC_WORK)/signoff_func_ss.slacks \
+		$(HANDOFF_SDC_WORK)/standalone_func_ss.slacks
+	rm -rf $(HANDOFF_NEGATIVE)
+	@status=0; for fault in shift drop sourced; do \
+	  dir=$(HANDOFF_NEGATIVE)/$$fault; mkdir -p $$dir; \
+	  python3 flow/handoff_check.py break-sdc --fault $$fault --out $$dir/jpp_slice.func_ss.sdc \
+	    $(HANDOFF_NEGATIVE_SDC) || exit 1; \
+	  case $$fault in \
+	    shift) evidence='func ss: req_ready setup slack';; \
+	    drop) evidence='func ss: .* setup slack';; \
+	    sourced) evidence='func ss: .*mentions /opt/signoff';; \
+	  esac; \
+	  if $(call handoff_slack_run,$$dir/standalone_func_ss.slacks,standalone,ss,$$dir/jpp_slice.func_ss.sdc); then \
+	    session=ran; \
+	  else \
+	    session=refused; grep -E '^(\[ERROR|Error)' $$dir/standalone_func_ss.log; \
+	    cp $(HANDOFF_SDC_WORK)/standalone_func_ss.slacks $$dir/; \
+	  fi; \
+	  if [ $$fault = sourced ] && [ $$session = ran ]; then \
+	    echo "handoff-negative: $$fault: the standalone session took the budget script"; status=1; \
+	  fi; \
+	  if $(call handoff_compare,$(HANDOFF_SDC_WORK),$$dir,$$dir,func,ss) > $$dir/check_sdc.log 2>&1; then \
+	    echo "handoff-negative: $$fault: the comparison passed"; status=1; \
+	  elif grep -qE "^FAIL sdc: $$evidence" $$dir/check_sdc.log; then \
+	    cat $$dir/check_sdc.log; \
+	    echo "handoff-negative: $$fault: session $$session, comparison failed as it must"; \
+	  else \
+	    cat $$dir/check_sdc.log; echo "handoff-negative: $$fault: the comparison failed for another reason"; status=1; \
+	  fi; \
+	done; \
+	if [ $$status = 0 ]; then echo "handoff-negative: every fault failed the comparison"; fi; exit $$status
+
+.PHONY: handoff-negative
 
 # The sums of the views are written only once every check has passed.
 $(HANDOFF_DIR)/handoff.sha256: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
