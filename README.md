@@ -10,78 +10,113 @@ predicted jerk on pins that the base revision drives low. Both revisions are
 laid out in the same outline, with the same pins, macro placement and power
 grid.
 
-![Routed base layout](runs/images/base_final.png)
+![Floorplan of the routed base layout](runs/images/base_floorplan.png)
 
-The routed base revision, run `base_run12` in [runs/runs.csv](runs/runs.csv):
-six columns of three SRAM macros over the south band, the M8 and M9 supply
-mesh on top. The final revision's picture is
-[runs/images/final_final.png](runs/images/final_final.png), and the
-congestion pictures stand beside them.
+The routed base layout (run `base_run16` in [runs/runs.csv](runs/runs.csv))
+with its supply wiring and signal wires hidden: standard cells in green,
+the 18 macros in six columns of three, the channels between the columns,
+the logic band along the south edge and the pin groups on the die edge.
+The full pictures of both revisions, with the M8 and M9 mesh, and their
+congestion and density maps are in [runs/images/](runs/images/).
 
-## Targets and results
+## Release 1.0
 
-Figures are from the layouts of runs `base_run12` (base) and `final_run4`
-(final), made from the RTL frozen at commit 65d08c6. They are judged by
-the machine's `signoff` command (whole runs `base_signoff_6` and
-`final_signoff_2`, records in
-[runs/signoff_base_3.rst](runs/signoff_base_3.rst) and
-[runs/signoff_final_1.rst](runs/signoff_final_1.rst)) and by the project's
-own checks (`make own-checks`, on the same layouts).
-
-The flow of commit f2fda60 gives the same layouts, DEF for DEF, from clean
-folders (runs `base_run14` and `final_run6`;
-[runs/release_1.rst](runs/release_1.rst) tells why an earlier clean rebuild
-did not). `make signoff` on a clean clone of commit 6ffc7cb (run
-`release_2`, [runs/release_2.rst](runs/release_2.rst)) rebuilt both
-revisions, gave SIGNOFF PASS for each with the recorded figures, and passed
-the own checks.
+This is release 1.0 of the block. Its figures come from the layouts
+`base_run16` and `final_run8`, made by the flow of commit 0d2b4c7 from the
+RTL frozen at commit 65d08c6, judged by the machine's `signoff` command
+(whole runs `base_signoff_7` and `final_signoff_3`, recorded in
+[runs/signoff.csv](runs/signoff.csv)) and by the project's own checks.
+The release run `release_3` ([runs/release_3.rst](runs/release_3.rst)) is
+`make signoff SIGNOFF_ARGS=--release` on a clean clone of the release
+commit: it rebuilds both revisions with their hand-off views, runs the
+whole sign-off under the release bars, compares every figure with the
+recorded one, and runs the own checks.
 
 | Target | Required | Base | Final | Run |
 | --- | --- | --- | --- | --- |
-| Clock, setup in functional mode at SS, 5% OCV, 28 ps uncertainty | 1066.7 MHz, slack ≥ 0 | +12.3 ps | +17.4 ps | sign-off `slack` |
-| Hold at FF, 8 ps uncertainty | slack ≥ 0 | +7.3 ps | +7.0 ps | sign-off `slack` |
+| Clock, setup in functional mode at SS, 5% OCV, 28 ps uncertainty | 1066.7 MHz, slack ≥ 0 | +15.0 ps | +12.1 ps | sign-off `slack` |
+| Hold at FF, 8 ps uncertainty | slack ≥ 0 | +7.3 ps | +7.5 ps | sign-off `slack` |
 | Setup and hold in shift mode (100 MHz) | met | met | met | sign-off `slack` |
 | Request to first predicted record | ≤ 32 cycles | 26 cycles, every request | 26 cycles | testbench `latency` |
 | One record every three cycles | 3.0 | 3.0 over 2,304 records | 3.0 | testbench `workload` |
 | Bit-exact to the reference model | every record | every record of 10 runs | every record of 10 runs | sign-off `bench`, `gatesim` |
-| Macro read data passes only the row select before capture | by structure | 6:1 select held in placement (2,449 cells) | held (2,514 cells) | flow placement stage |
-| Idle standard-cell power against full load | ≤ 15% | 3.6% (1.88 of 52.8 mW) | 3.2% (1.87 of 58.8 mW) | own `idle-power-check` |
-| Skew within the core domain | ≤ 80 ps | 46.7 ps (worst at FF) | 63.1 ps (worst at SS) | own `skew-check` |
-| Port registers within 5% of the period of the mean arrival | ≤ 46.9 ps | 27.1 ps at SS | 39.1 ps at SS | sign-off `clocks` |
-| SLVT share of cells | ≤ 35% | 26.5% | 26.3% | own `vt-check` |
-| Static IR drop per rail, macros at 2.0 mW | ≤ 3% | 0.33% | 0.41% | sign-off `ir` |
+| Macro read data passes only the row select before capture | by structure | 6:1 select held in placement (2,539 cells) | held (2,532 cells) | flow placement stage |
+| Idle standard-cell power against full load | ≤ 15% | 3.6% (1.91 of 53.4 mW) | 3.2% (1.89 of 58.7 mW) | own `idle-power-check` |
+| Power for the chip's budget, with the macros | figures | 143.8 mW full load, 91.9 mW idle (TT) | 149.2 and 91.9 mW | [power table](doc/integration.rst) |
+| Skew within the core domain, over every register and macro clock pin | ≤ 80 ps | 62.6 ps (worst at SS) | 69.1 ps (worst at SS) | own `skew-check` |
+| Port registers within 5% of the period of the mean arrival | ≤ 46.9 ps | 19.2 ps at SS | 29.4 ps at SS | sign-off `clocks` |
+| SLVT share of cells | ≤ 35% | 24.7% | 29.1% | own `vt-check` |
+| Static IR drop per rail, macros at 2.0 mW | ≤ 3% | 0.28% | 0.27% | sign-off `ir` |
 | Signal routing M1 to M7, power on M8 and M9 | M7 top | passed | passed | sign-off `routing` |
 | DRC, LVS, equivalence, gate simulation | pass | pass | pass | sign-off |
 | Coverage of lines and branches | ≥ 90% | 100% and 99.5% | 100% and 99.5% | sign-off `coverage` |
 | Mutants caught | ≥ 85% | 29 of 30 (96.7%) | 29 of 30 (96.7%) | sign-off `mutants` |
-| Outline | 3:2, long edges N/S | 282.096 x 187.920 um (1.501) | the same, held by sign-off `frozen` | `layout-check` |
+| Outline | die ≤ 53,012 um², 3:2 | 282.096 x 187.920 um (53,011 um²) | the same | sign-off `goals`, `frozen` |
+| Pins, macro placement and power grid of the final revision | as the base | - | unchanged | sign-off `frozen`, own `frozen-design-check` |
 | Starting utilization | 50% (base), about 54% (final) | 49.85% | 54.84% | `layout-check` |
 | Cell count | about 48,000 (estimate) | 72,982; plan corrected to about 74,000 | 81,013 | synthesis |
 | Resident entries | 320 to 512 | 384 (18 macros) | 384 | RTL |
 
-## What is closed and what is open
+## What is closed, estimated and open
 
-Both revisions are signed off. The whole sign-off runs `base_signoff_6`
-and `final_signoff_2` each gave SIGNOFF PASS, the final one with its
-ports, pins and outline held to the base layout, and the project's own
-checks pass on both layouts. Nothing is pending in `signoff/pending`.
+Closed: both revisions are signed off. The whole sign-off runs gave
+SIGNOFF PASS, the final one with its ports, pins, pin order, outline and
+supply-only layers (V7 to M9) held to the base layout, and the own checks
+pass on both layouts, the final revision's macro placement and supply
+wiring compared shape by shape with the base. Nothing is pending in
+`signoff/pending`. The specification, the reference model and its vectors,
+the RTL (frozen at 65d08c6), the testbench, synthesis, equivalence, the
+floorplan, scan (16 chains, shift simulated through every chain), the
+clock tree with the macros balanced among the registers, routing, the GDS,
+IR drop and the hand-off views are closed. The ECO stage has run once on
+the base layout ([runs/eco_base.rst](runs/eco_base.rst)).
 
-Closed: the specification, the reference model and its vectors, the RTL of
-both revisions (frozen at commit 65d08c6), the testbench (10 runs, coverage
-100% of lines and 99.5% of branches, 29 of 30 mutants caught by the
-sign-off benches), synthesis, equivalence of the placed netlist, the
-floorplan and its check, scan (16 chains, shift simulated through every
-chain), the clock tree, routing, the GDS, IR drop, the hand-off views (`make
-handoff`) and the own checks listed above. The one mutant that the sign-off
-benches miss (the store clock gate's enable stuck at 1) changes no output;
-the gating bench of `make unit` catches it.
+Estimated: SRAM timing and power rest on the kit's typical-only macro view,
+so every path through a macro and every macro power figure is an estimate,
+and the GDS holds the macros as their LEF outlines only. The kit has one set
+of RC rules for every corner.
 
-Estimates and limits that stay open: SRAM timing and power rest on the
-kit's typical-only macro view, so every path through a macro is an
-estimate, and the GDS holds the macros as their LEF outlines only. The kit
-has one set of RC rules for every corner. DRC runs on the windows that the
-command draws, and leaves out 13 rules that the kit's stock blocks break
-too. The ECO stage (`make layout-eco`) exists but was not needed.
+Open: DRC runs on the windows that the command draws, and leaves out the
+rules that the kit's stock blocks break too (15 on the base layout, 14 on
+the final one). The one mutant that the sign-off benches miss (the store
+clock gate's enable stuck at 1) changes no output; the gating bench of
+`make unit` catches it.
+
+## Changes in release 1.0
+
+- The macro clock pins are sinks of the register clock tree, and the skew
+  target and `skew-check` count them (62.6 and 69.1 ps, against 227.9 and
+  333.5 ps with the macros hung on buffers beside the nearest leaf).
+- The outline is a goal of the limits (die area at most 53,012 um²), and
+  the final revision's frozen table also holds the supply-only layers.
+- `frozen-design-check` compares the final revision's macros and supply
+  wiring with the base layout.
+- Power table for the chip's budget in the integration notes
+  (`make power-table`).
+- Hand-off constraints with the port budgets written out, which read
+  without the sign-off installation and give the sign-off slack.
+- The ECO stage reads sign-off's parasitics, and has run once.
+- The floorplan picture (`make layout-images`).
+- The router's own commands stand behind hooks in `tools/`.
+
+## Hand-off
+
+`make handoff` (and `REVISION=final make handoff`) writes the views of the
+routed layout into `build/<revision>/handoff/`, runs their checks and then
+writes `handoff.sha256`:
+
+| View | Files |
+| --- | --- |
+| Layout | `jpp_slice.gds` |
+| Abstract | `jpp_slice.lef` |
+| Timing models | `jpp_slice_ss.lib`, `jpp_slice_tt.lib`, `jpp_slice_ff.lib` |
+| Netlists | `jpp_slice.v`, and `jpp_slice_physical.v` with supplies and physical cells |
+| Parasitics | `jpp_slice_ss.spef`, `jpp_slice_tt.spef`, `jpp_slice_ff.spef` |
+| Sign-off constraints | `sdc/jpp_slice.func.sdc` (with `jpp_slice.func_timing.sdc`), `sdc/jpp_slice.shift.sdc` |
+| Standalone constraints | `sdc_standalone/jpp_slice.<mode>_<corner>.sdc`, budgets written out |
+| Power | the table in [doc/integration.rst](doc/integration.rst) (`make power-table`) |
+
+[doc/integration.rst](doc/integration.rst) tells a chip team how to use them.
 
 ## Building
 
@@ -97,8 +132,10 @@ itself uses OpenROAD's commands and KLayout for the GDS merge and pictures.
 | `make layout-final layout-gds layout-images` | floorplan to routed, filled layout and GDS (`build/<revision>/layout/`) |
 | `make unit` | unit benches of the arithmetic against the model, and the clock gating bench |
 | `make own-checks` | the project's own checks that sign-off does not make |
-| `make handoff` | hand-off views: GDS, LEF, netlists, Liberty and SPEF at three corners, constraints |
-| `make signoff` | both revisions from a clean checkout to GDS and hand-off views, then `signoff` and the own checks on each |
+| `make handoff` | hand-off views: GDS, LEF, netlists, Liberty and SPEF at three corners, constraints by mode, with their checks and `handoff.sha256` |
+| `make power-table` | idle and full-load power at SS, TT and FF for the chip's budget |
+| `make layout-eco ECO_SCRIPT=eco/timing_repair.tcl` | an ECO on the signed-off final database, timed with sign-off's parasitics ([eco/README.rst](eco/README.rst)) |
+| `make signoff` | both revisions from a clean checkout to GDS and hand-off views, then `signoff` and the own checks on each; `SIGNOFF_ARGS=--release` applies the release bars |
 
 `REVISION=final` selects the final revision. Outputs go to `build/`, which
 a checkout may link to a cache folder. The outline is fixed in
