@@ -159,8 +159,14 @@ signoff:
 # SIGNOFF_ARGS=--release applies the release bars.
 SIGNOFF_ARGS ?=
 
+# The hand-off's timing sessions are independent of each other, so they run
+# side by side on every core.
+HANDOFF_JOBS ?= 6
+HANDOFF_ALL_CPUS := 0-$(shell expr $$(nproc) - 1)
+
 signoff-revision:
-	$(MAKE) synth layout-final layout-gds layout-images handoff
+	$(MAKE) synth layout-final layout-gds layout-images
+	$(MAKE) -j $(HANDOFF_JOBS) handoff HANDOFF_CPUS=$(HANDOFF_ALL_CPUS)
 	@status=0; \
 	signoff run signoff/jpp_slice.toml -D revision=$(REVISION) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out build/signoff/$(REVISION) || status=1; \
 	$(MAKE) own-checks || status=1; \
