@@ -53,6 +53,10 @@ revision). If the layout is not up to date, make builds it first.
      - ``sdc/jpp_slice.func.sdc``, ``sdc/jpp_slice.shift.sdc``
      - The sign-off constraints of each mode. The functional file sources
        ``sdc/jpp_slice.func_timing.sdc`` beside it.
+   * - Standalone constraints
+     - ``sdc_standalone/jpp_slice.<mode>_<corner>.sdc``
+     - Each mode at each corner with the port budgets written out, for a top
+       without the sign-off installation (see "Standalone constraints").
    * - Sums
      - ``handoff.sha256``
      - SHA-256 of every view, written only after every check has passed.
@@ -99,10 +103,10 @@ Each file holds what the timer kept after reading the sign-off file on the
 routed layout at that corner: clocks, uncertainty, case analysis, derates,
 drivers, loads and port delays. Neither mode has timing exceptions. Every
 port delay carries a ``-reference_pin``, the clock pin of the register that
-the budget script found nearest the mean clock arrival. That register changes from
-corner to corner, so there is one file for each corner. The first line names
-the generator and the layout, and the header gives each clock's reference
-register and mean arrival, for example:
+the budget script found nearest the mean clock arrival. That register changes
+from corner to corner, so there is one file for each corner. The first line
+names the generator and the layout, and the header gives each clock's
+reference register and mean arrival, for example:
 
 .. code-block:: tcl
 
@@ -121,13 +125,14 @@ be checked for this.
 ``make handoff`` times every mode and corner twice on ``jpp_slice.v`` with
 that corner's SPEF, each time in an openroad session of its own: once with the
 sign-off constraints, and once with the standalone file in a session that
-must end without any of the budget script's procedures. It compares the worst setup and
-hold slack, and the setup and hold slack at every port and at every pin with a
-timing check (43,609 names). Every difference must be 1 ps or less, and no
-standalone file may mention ``/opt/signoff`` or a proc of the budget script. The table
-is written to ``work/check_sdc.log``. ``make handoff-negative`` shows the
-comparison failing on three bad copies of ``jpp_slice.func_ss.sdc``: one output
-delay 5 ps later, one input budget dropped, and the budget script sourced.
+must end without any of the budget script's procedures. It compares the worst
+setup and hold slack, and the setup and hold slack at every port and at every
+pin with a timing check (43,609 names in the base layout). Every difference
+must be 1 ps or less, and no standalone file may mention ``/opt/signoff`` or a
+procedure of the budget script. The table is written to
+``work/check_sdc.log``. ``make handoff-negative`` shows the comparison failing
+on three bad copies of ``jpp_slice.func_ss.sdc``: one output delay 5 ps later,
+one input budget dropped, and the budget script sourced.
 
 Outline
 -------
@@ -587,10 +592,16 @@ Checks
      - Each model reads in OpenSTA with every port as a pin. The netlist links
        with the kit's cells, and each SPEF reads onto it with every driver
        annotated, except outputs that drive no load (unused adder carries).
+   * - Standalone constraints
+     - Each mode and corner gives the same worst setup and hold slack, and
+       the same slack at every port and timing check pin, within 1 ps, as the
+       sign-off constraints on the routed netlist and SPEF (0.000 ps on both
+       revisions of the release). No file names the budget script.
 
 The LEF check was seen to fail on a copy of the abstract without the pin
-``scan_out[3]``, and the Liberty check on a set whose FF model was the SS
-model renamed.
+``scan_out[3]``, the Liberty check on a set whose FF model was the SS model
+renamed, and the constraint comparison on the three bad copies of
+``make handoff-negative``.
 
 Limits of the views
 -------------------

@@ -151,10 +151,11 @@ $(HANDOFF_WORK)/check_sta.log: $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_DIR)/j
 
 # Each mode and corner is timed on the routed netlist and the hand-off's SPEF
 # twice, each in a session of its own: once with the sign-off constraints and
-# the budget script, and once with the standalone ones, in a session that must end
-# without any of the budget script's procedures. The sessions run in openroad, because in
-# sta the budget script counts the macros' clock pins into the mean, which moved the
-# reference register and the port slack by up to 1 ps against sign-off.
+# the budget script, and once with the standalone ones, in a session that must
+# end without any of the budget script's procedures. The sessions run in
+# openroad, because in sta the budget script counts the macros' clock pins
+# into the mean, which moved the reference register and the port slack by up
+# to 1 ps against sign-off.
 $(HANDOFF_WORK)/sdc_check_inputs.sha256: FORCE
 	$(call refresh_stamp,$@,flow/handoff_sdc_check.tcl flow/handoff_libraries.tcl flow/settings.tcl /opt/signoff/sdc.tcl,openroad -version)
 

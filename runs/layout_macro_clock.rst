@@ -53,7 +53,9 @@ Results
 -------
 
 ``base_run15`` and ``final_run7`` are the two revisions laid out with the new
-clock stage (flow ``cd37426``). The RTL, constraints, outline, macro
+clock stage (flow ``cd37426``). The flow of ``0d2b4c7``, which calls the
+router's own commands through hooks, gave the same routed DEF files
+(``base_run16`` and ``final_run8``). The RTL, constraints, outline, macro
 placement, pins and grid are unchanged, and ``frozen-design-check`` and the
 ``frozen`` sign-off check (with the V7 to M9 supply layers) pass on the
 final revision.
@@ -109,6 +111,16 @@ mode, the shift mode gives the same figures on ``scan_clk``):
      - 457.4
      - 472.4
      - 479.3
+   * - macro arrival at TT
+     - 203.6 to 360.3
+     - 320.9 to 358.5
+     - 195.7 to 442.8
+     - 333.8 to 368.1
+   * - macro arrival at FF
+     - 161.3 to 278.6
+     - 243.3 to 275.6
+     - 152.6 to 352.3
+     - 249.0 to 282.4
 
 The macros now arrive 10 to 25 ps after the register mean on the routed
 layout, where the estimate at the clock stage put them at the mean. Their
