@@ -35,3 +35,4 @@ base_signoff_7,2026-12-26,65d08c6,sign-off,15.0,0,7.3,0,0,13232,24.7,"whole sign
 base_run16,2026-12-26,65d08c6,final,12.0,0,7.2,0,0,13232,24.7,"flow with the router's own commands behind hooks in tools/: routed DEF identical to base_run15"
 final_run8,2026-12-26,65d08c6,final,10.4,0,7.6,0,0,14255,29.1,"flow with the router's own commands behind hooks in tools/: routed DEF identical to final_run7"
 base_eco1,2026-12-26,65d08c6,ECO,16.0,0,7.3,0,0,,24.7,"make layout-eco with eco/timing_repair.tcl on a copy of base_run16, sign-off parasitics: nothing to fix, 260 hold pads added and 23 resized, 669 nets rerouted; slack, electrical, routing and drc pass"
+release_3,2026-12-26,65d08c6,sign-off (both),15.0,0,7.3,0,0,13232,24.7,"make signoff SIGNOFF_ARGS=--release from a clean clone of f166069: routed DEFs identical to base_run16 and final_run8; final SIGNOFF PASS (30 passed) with the record check; the base sign-off refused an output folder written by a leftover run and was run again by the same command in the clone: SIGNOFF PASS (29 passed); own checks pass on both; final setup +12.1 ps, hold +7.5 ps"

@@ -27,10 +27,13 @@ RTL frozen at commit 65d08c6, judged by the machine's `signoff` command
 (whole runs `base_signoff_7` and `final_signoff_3`, recorded in
 [runs/signoff.csv](runs/signoff.csv)) and by the project's own checks.
 The release run `release_3` ([runs/release_3.rst](runs/release_3.rst)) is
-`make signoff SIGNOFF_ARGS=--release` on a clean clone of the release
-commit: it rebuilds both revisions with their hand-off views, runs the
-whole sign-off under the release bars, compares every figure with the
-recorded one, and runs the own checks.
+`make signoff SIGNOFF_ARGS=--release` on a clean clone of commit f166069:
+it rebuilt both revisions to the same routed DEF files, wrote and checked
+their hand-off views, gave SIGNOFF PASS under the release bars for each
+with every recorded figure matched, and passed the own checks. The base
+revision's sign-off had to be started again by the same command in that
+clone, because a leftover run had written into its output folder; the
+record says so. Later commits change only documents and records.
 
 | Target | Required | Base | Final | Run |
 | --- | --- | --- | --- | --- |
