@@ -33,7 +33,7 @@ their hand-off views, gave SIGNOFF PASS under the release bars for each
 with every recorded figure matched, and passed the own checks. The base
 revision's sign-off had to be started again by the same command in that
 clone, because a leftover run had written into its output folder; the
-record says so. Later commits change only documents and records.
+record says so. Later commits change only documents, records and a comment.
 
 | Target | Required | Base | Final | Run |
 | --- | --- | --- | --- | --- |
