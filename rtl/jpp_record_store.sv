@@ -76,8 +76,21 @@ module jpp_record_store #(
         address <= read_hit ? read_next_entry[ADDRESS_BITS-1:0] : write_entry[ADDRESS_BITS-1:0];
       end
 
-      jpp_store_macro u_macro (
+      // The macro's clock runs only in the cycles in which it is read or
+      // written: the gate's enable is the flop that drives its chip enable.
+      // The gate has no software bit and no opening in reset, since no flop
+      // stands behind it; scan_en opens it in shift, as every gate.
+      logic macro_clk;
+
+      jpp_clock_gate u_macro_gate (
         .clk(clk),
+        .enable(chip_enable),
+        .test_enable(scan_en),
+        .gated_clk(macro_clk)
+      );
+
+      jpp_store_macro u_macro (
+        .clk(macro_clk),
         .chip_enable(chip_enable & ~scan_en),
         .write_enable(write_enable),
         .address(address),

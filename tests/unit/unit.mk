@@ -31,7 +31,7 @@ UNIT_MULTIPLIERS := 32_32_28_1 32_32_24_0 28_24_24_0 28_32_20_0 28_32_16_0 28_20
 # random, and with the gate left to the unit alone.
 UNIT_RUNS := fp_add $(UNIT_MULTIPLIERS:%=fp_mul_%) step_unit step_unit_gated \
              taylor_lane_base taylor_lane_final taylor_lane_gated_base taylor_lane_gated_final \
-             arith_base arith_final gating gating_mutant
+             arith_base arith_final gating gating_mutant gating_macro_mutant
 
 unit_word = $(word $(1),$(subst _, ,$(2)))
 
@@ -130,5 +130,30 @@ $(UNIT_BUILD)/gating_mutant.log: $(UNIT_MUTANT_DIR)/Vtb_gating
 	  echo "gating_mutant: 1 passed, 0 failed" > $@; \
 	else \
 	  echo "gating_mutant: 0 passed, 1 failed (no failure on gate 0)" > $@; \
+	fi
+	@cat $@
+
+# Once more on a copy of the store whose macro gate of row 0, third 0 is
+# always open. It passes only when the bench fails there on that macro alone.
+UNIT_MACRO_MUTANT_DIR := $(UNIT_BUILD)/gating_macro_mutant
+
+$(UNIT_MACRO_MUTANT_DIR)/jpp_record_store.sv: rtl/jpp_record_store.sv
+	@mkdir -p $(@D)
+	sed 's/\.enable(chip_enable)/.enable(chip_enable | (row == 0 \&\& third == 0))/' $< > $@
+	@! cmp -s $< $@ || { echo "gating_macro_mutant: the macro gate enable was not found"; rm -f $@; false; }
+
+$(UNIT_MACRO_MUTANT_DIR)/Vtb_gating: $(filter-out rtl/jpp_record_store.sv,$(UNIT_SLICE_SOURCES)) $(UNIT_MACRO_MUTANT_DIR)/jpp_record_store.sv tests/unit/tb_gating.sv
+	$(UNIT_VERILATE) --Mdir $(@D) --top-module tb_gating $^ > $(@D).build.log 2>&1 || (cat $(@D).build.log; false)
+	@touch $@
+
+$(UNIT_BUILD)/gating_macro_mutant.log: $(UNIT_MACRO_MUTANT_DIR)/Vtb_gating
+	@if $< $(UNIT_RUN_FLAGS) > $(UNIT_MACRO_MUTANT_DIR).run.log 2>&1; then \
+	  echo "gating_macro_mutant: 0 passed, 1 failed (the bench passed on the mutant)" > $@; \
+	elif ! grep -q '^macro 0\.0: [0-9]* edges failed$$' $(UNIT_MACRO_MUTANT_DIR).run.log; then \
+	  echo "gating_macro_mutant: 0 passed, 1 failed (no failure on macro 0.0)" > $@; \
+	elif grep '^macro .* edges failed$$' $(UNIT_MACRO_MUTANT_DIR).run.log | grep -q -v '^macro 0\.0:'; then \
+	  echo "gating_macro_mutant: 0 passed, 1 failed (failures on other macros)" > $@; \
+	else \
+	  echo "gating_macro_mutant: 1 passed, 0 failed" > $@; \
 	fi
 	@cat $@
