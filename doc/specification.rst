@@ -309,6 +309,23 @@ load, while its ``GATE_ENABLE`` bit is 0, and while the core reset is
 active. Control flops (valid bits, counters, state) are on the ungated
 clock. The test enable of every gate is ``scan_en``.
 
+Each of the 18 macros has a clock gate of its own (``u_macro_gate`` beside
+the macro), which passes the core clock to the macro's ``clk`` pin only in
+the cycles in which that macro is read or written. Its enable is the flop
+that drives the macro's ``ce_in``, so the gate needs no state of its own and
+its enable path starts at a register one cycle ahead of the access. The
+macro's view charges 1.345 pJ on every clock edge whatever ``ce_in`` does,
+so an ungated store takes about 52 mW of clock power at TT even while the
+slice is parked. These gates differ from the datapath gates in two ways.
+They have no ``GATE_ENABLE`` bit, because they follow the access alone and
+so can never stop a clock that has work, and the register map stays as it
+is. They do not open during reset, because no flop stands behind them. In
+shift, ``scan_en`` opens them and holds the chip enables low, as for every
+other gate. The gate cell is chosen for the slew at the macro's 25 fF clock
+pin: ``ICGx1`` gives about 360 ps at SS, beyond the 227 ps that the macro's
+view is characterised for, so the layout uses ``ICGx4`` (about 100 ps). The
+tree builder balances the gated macro pins with the registers.
+
 Both resets are synchronous, because the kit's scan flops have no reset pin.
 Each is registered once at the boundary (``jpp_reset_stage``) and then
 distributed, and only control state is reset. The ready flops of each port
@@ -324,7 +341,10 @@ Scan
 Full scan uses the kit's ``SDFHx*`` flops in 16 chains of 787 or 788 flops
 (12,604 flops in the base revision).
 They are swapped in after the floorplan and stitched by location after the
-first global placement, by scripts of the flow. The chains invert, because
+first global placement, by scripts of the flow. Once the clock tree is built,
+each chain keeps its flops and its ends and is stitched again leaf by leaf,
+so that neighbours in a chain share a clock leaf wherever they can, and few
+shift paths cross between leaves whose arrivals differ. The chains invert, because
 the scan flops have only an inverted output. ``scan_en`` opens every clock
 gate through its test enable, holds the macro chip enables low and has its
 own buffer tree. In shift mode the tester drives ``clk`` at 100 MHz and the
@@ -354,9 +374,11 @@ logic in the same outline.
 The macros stand unrotated in six columns of three, 141.36 um tall, with
 their pins facing their channel: R0 keeps the pins on the left edge, MY puts
 them on the right. Each channel holds its third's pin escape, row select,
-write fan-out, the hold buffers on the macro inputs (the macros need about
-50 ps of hold), the capture flops and that dimension's part of the delay
-line. The centre channel and the south band form a T-shaped region for the
+write fan-out, the hold cells on the macro inputs (the macros need about
+50 ps of hold), the capture flops, that dimension's part of the delay line,
+and each macro's clock gate beside the macro's clock pin. Hold repair pads
+with the kit's hold cells (``HB1xp67`` to ``HB4xp67``), which give the most
+delay for their area, and not with plain buffers. The centre channel and the south band form a T-shaped region for the
 rest. The lane sits where the two meet, the output assembler lies along the
 south edge, and the sequencer and control registers sit at the west end of
 the band near their pins. Wires from channels X and Z to the lane cross the
@@ -402,10 +424,14 @@ an estimate.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 65d08c6, the last change of ``rtl/`` in the
-base revision. From there, an RTL change needs a reason from a report, a
-review or a failing test. The outline is fixed with it: a die of 282.096 x
-187.920 um (53,011 um²) and a core of 277.776 x 183.600 um at (2.16, 2.16),
+The RTL was frozen at commit 65d08c6, the last change of ``rtl/`` in the
+base revision of release 1.0. From there, an RTL change needs a reason from a
+report, a review or a failing test. The macro clock gates of release 1.1
+(commit 3bf8ee9) are such a change: the power table in "Integration of the
+JPP slice" (section Power) showed that the macros' clock power was most of a
+parked slice's power. They are the only change to ``rtl/`` since the freeze.
+
+The outline was fixed with the freeze: a die of 282.096 x 187.920 um (53,011 um²) and a core of 277.776 x 183.600 um at (2.16, 2.16),
 derived at 50% starting utilization from 11,460 um² of standard cells after
 the scan swap. The final revision is built in the same outline, pins, macro
 placement and power grid. The pins are kept as the boxes of the base

@@ -10,6 +10,20 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
+# macro clock gates at their drive
+set gate_master [$db findMaster $macro_gate_cell]
+set macro_gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] &&
+      [regexp $macro_gate_pattern [string map {\\ {}} [$inst getName]]]} {
+    $inst swapMaster $gate_master
+    incr macro_gates
+  }
+}
+if {$macro_gates != [llength [macro_instances]]} {
+  error "floorplan: $macro_gates macro clock gates for [llength [macro_instances]] macros"
+}
+
 # cell area, flops at their scan twins
 set cell_area 0.0
 set macro_area 0.0

@@ -108,7 +108,7 @@ $(LAYOUT_BUILD)/2_scan_swap.def: $(LAYOUT_BUILD)/2_scan_swap.odb
 layout-check: $(LAYOUT_BUILD)/6_place.def $(LAYOUT_BUILD)/2_scan_swap.def
 	$(PYTHON_EXE) scripts/check_floorplan.py --settings flow/settings.tcl \
 	  --start-def $(LAYOUT_BUILD)/2_scan_swap.def --def $(LAYOUT_BUILD)/6_place.def \
-	  --lef-dir $(PLATFORM_DIR)/lef --chains $(LAYOUT_BUILD)/scan_chains.txt \
+	  --lef-dir $(PLATFORM_DIR)/lef --chains $(LAYOUT_BUILD)/scan_chains_placed.txt \
 	  --revision $(REVISION)
 
 layout-floorplan: $(LAYOUT_BUILD)/1_floorplan.odb

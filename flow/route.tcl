@@ -10,7 +10,11 @@ set_dont_use *_SL
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 
+# The router writes its congestion report again at every later global
+# route, so the first one is kept beside the guides that go with it.
 global_route -congestion_report_file $layout_dir/congestion.rpt
+file copy -force $layout_dir/congestion.rpt $layout_dir/congestion_first.rpt
+write_guides $layout_dir/route.guide
 estimate_parasitics -global_routing
 read_budgets
 report_stage "global route"
@@ -18,7 +22,7 @@ report_stage "global route"
 # Setup is repaired with a margin here and on the extracted wires, because
 # sign-off timed the port paths of one layout 11 ps worse than this stage.
 repair_timing -setup -setup_margin $route_setup_margin_ps
-repair_timing -hold -hold_margin $hold_margin_ps
+repair_hold $hold_margin_ps
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
@@ -34,8 +38,10 @@ unset_dont_use *_SL
 
 # Hold into the macros met on global routes and missed by up to 62 ps once
 # extracted, so the routed design is repaired on extracted wires as well.
-repair_extracted_timing $route_setup_margin_ps $hold_margin_ps \
-  $platform_dir/rcx_patterns.rules $bottom $top
+# Its setup repair keeps the buffers, and its hold repair takes the hold
+# cells of the settings, not the weak SLVT ones.
+with_hold_cells [list repair_extracted_timing $route_setup_margin_ps $hold_margin_ps \
+  $platform_dir/rcx_patterns.rules $bottom $top] 0
 
 # The kit has no antenna rules, so this is expected to find nothing.
 set antennas [check_antennas -report_file $layout_dir/antenna.rpt]

@@ -103,7 +103,7 @@ proc remove_constant {inst} {
 }
 
 # stitching
-set chain_file [open $layout_dir/scan_chains.txt w]
+set chain_file [open $layout_dir/scan_chains_placed.txt w]
 puts $chain_file "# chain position instance; each flop shifts its inverted output (QN) into the next SI"
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 set chain 0

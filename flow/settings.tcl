@@ -21,6 +21,12 @@ set macro_name_pattern {u_record_store.u_row\[([0-9]+)\].u_third\[([0-9]+)\]}
 set macro_halo {1.08 1.08}
 set macro_heights 3
 
+# Each macro has its own clock gate beside its clock pin. The gate drives the
+# macro's 25 fF pin, where ICGx1 gives about 360 ps of slew at SS, beyond the
+# view's 227 ps, and ICGx4 about 100 ps for 76 ps of delay.
+set macro_gate_cell ICGx4_ASAP7_75t_R
+set macro_gate_pattern {^u_record_store\.u_row\[[0-9]+\]\.u_third\[[0-9]+\]\.u_macro_gate\.}
+
 # Stacked macros stand 0.48 um apart. Abutted, the router could not reach
 # the lowest read data pin of the upper macro beside the supply stripes and
 # pins at the top of the lower one.
@@ -86,6 +92,10 @@ set clock_buffer BUFx12_ASAP7_75t_R
 set clock_tree_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_skew_aim_ps 60
 set hold_margin_ps 5
+
+# Hold repair pads with the kit's hold buffers, which give the most delay for
+# their area, and not with the plain buffers that the rest of the flow uses.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # The refill gate stands under its enable pin, not at the root.
 set refill_gate_name u_refill_gate.*

@@ -189,6 +189,38 @@ proc report_stage {label} {
   report_region_density
 }
 
+# Hold repair pads with the hold cells of the settings alone. The other
+# buffers are barred while it runs and freed again after it, each as it was.
+proc with_hold_cells {script {bar_buffers 1}} {
+  set barred {}
+  foreach cell [get_lib_cells [expr {$bar_buffers ? {*/BUF* */HB*} : {*/HB*}}]] {
+    if {![get_property $cell dont_use]} {
+      lappend barred $cell
+    }
+  }
+  set hold_cells {}
+  foreach name $::hold_cells {
+    set cells [get_lib_cells -quiet */$name]
+    if {[llength $cells] == 0} {
+      error "with_hold_cells: $name is in no library"
+    }
+    lappend hold_cells {*}$cells
+  }
+  if {[llength $barred]} {
+    set_dont_use $barred
+  }
+  unset_dont_use $hold_cells
+  uplevel 1 $script
+  set_dont_use $hold_cells
+  if {[llength $barred]} {
+    unset_dont_use $barred
+  }
+}
+
+proc repair_hold {margin_ps} {
+  with_hold_cells [list repair_timing -hold -hold_margin $margin_ps]
+}
+
 # SLVT share of the logic cells, against the limit
 proc report_slvt_share {stage} {
   set slvt 0
