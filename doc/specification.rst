@@ -465,6 +465,10 @@ in the functional mode).
        mode
      - 80 ps
      - ``skew-check``
+   * - slew at each macro clock pin, every corner and mode (the macro view's
+       tables end at 227 ps)
+     - 227 ps
+     - ``skew-check``
    * - idle standard-cell power (clocks running, no requests) against the
        full-load workload
      - 15%

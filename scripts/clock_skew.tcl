@@ -64,8 +64,24 @@ proc spread {entries} {
   return [list [llength $sorted] [lindex $sorted 0 0] [expr {$sum / [llength $sorted]}] [lindex $sorted end 0]]
 }
 
+# Slew at the macros' clock pins, which their view characterises up to 227 ps
+set macro_slews {}
+foreach entry $macros {
+  set pin [get_pins [lindex $entry 2]]
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {![string is double -strict $slew] || $slew <= 0} {
+    error "clock_skew: no slew at [lindex $entry 2]"
+  }
+  lappend macro_slews [list $slew [lindex $entry 2]]
+}
+
 # report
 set out [open $report_file w]
+if {[llength $macro_slews]} {
+  set sorted [lsort -real -index 0 $macro_slews]
+  puts $out [format "macro_slew mode %s corner %s pins %d slew_ps %.1f %.1f at %s" \
+    $mode $::corner [llength $sorted] [lindex $sorted 0 0] [lindex $sorted end 0] [lindex $sorted end 1]]
+}
 set clock_names [lsort -unique [lmap entry [concat $registers $macros] {lindex $entry 1}]]
 foreach clock $clock_names {
   set members [lsearch -all -inline -index 1 $registers $clock]

@@ -29,6 +29,8 @@ CELL_MODELS = $(CHECKS_DIR)/cells/asap7_cells.v
 
 # limits
 SKEW_LIMIT_PS ?= 80
+# the macro view's clock pin tables end at 227 ps
+MACRO_SLEW_LIMIT_PS ?= 227
 IDLE_POWER_LIMIT ?= 0.15
 SLVT_LIMIT := $(shell sed -n 's/^set slvt_cell_limit \([0-9.]*\)$$/\1/p' flow/settings.tcl)
 SCAN_CHAIN_COUNT := $(shell sed -n 's/^set scan_chains \([0-9]*\)$$/\1/p' flow/settings.tcl)
@@ -119,6 +121,7 @@ skew-check:
 	    || { tail -20 $(SKEW_DIR)/$${mode}_$$corner.log; $(call fail_check,skew-check,timing failed in $$mode at $$corner); }; \
 	done; done
 	@$(call verdict,skew-check,$(CHECK_PYTHON) scripts/skew_summary.py --limit-ps $(SKEW_LIMIT_PS) \
+	  --macro-slew-limit-ps $(MACRO_SLEW_LIMIT_PS) \
 	  $(foreach mode,$(SKEW_MODES),$(foreach corner,$(SKEW_CORNERS),$(SKEW_DIR)/$(mode)_$(corner).rpt)))
 
 # idle against full-load power, from the workload run of the final netlist
@@ -211,6 +214,8 @@ own-checks-negative: cell-models
 	$(call expect_failure,cut_reset,reset-x-check,CHECK_SYNTH_NETLIST=$(NEGATIVE_DIR)/inputs/cut_reset.v,synth unknown_bits [1-9])
 	$(call expect_failure,broken_chain,scan-check,SCAN_NETLIST=$(NEGATIVE_DIR)/inputs/broken_chain.v,flop_errors [1-9])
 	$(call expect_failure,unrouted,skew-check,CHECK_DB=$(CHECK_LAYOUT)/7_clock.odb,extraction failed)
+	# the skew check fails on its second limit as well
+	$(call expect_failure,slew_limit,skew-check,MACRO_SLEW_LIMIT_PS=20,^FAIL .*macro clock slew)
 	$(call expect_failure,wrong_scope,idle-power-check,POWER_SCOPE=jpp_slice_tb,power analysis failed)
 	$(call expect_failure,all_slvt,vt-check,CHECK_NETLIST=$(NEGATIVE_DIR)/inputs/all_slvt.v,^FAIL SLVT)
 ifeq ($(REVISION),final)
@@ -219,4 +224,4 @@ ifeq ($(REVISION),final)
 	$(call expect_failure,moved_macro,frozen-design-check,FROZEN_LAYOUT=$(NEGATIVE_DIR)/inputs/moved_macro.def,^FAIL 2 differences)
 endif
 	@passed=$$(grep -c ' PASS, ' $(NEGATIVE_DIR)/results.txt); failed=$$(grep -vc ' PASS, ' $(NEGATIVE_DIR)/results.txt); \
-	echo "$$passed passed, $$failed failed"; test $$failed -eq 0 -a $$passed -eq $(words $(OWN_CHECKS))
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0 -a $$passed -eq $$(($(words $(OWN_CHECKS)) + 1))

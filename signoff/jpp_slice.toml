@@ -6,11 +6,12 @@ patience = 2
 
 [vars]
 revision = "base"
+synth_dir = "build/$revision/synth"
 layout = "build/$revision/layout"
 stage = "9_final"
 
 [files]
-synth = "build/$revision/synth/jpp_slice.v"
+synth = "$synth_dir/jpp_slice.v"
 def = "$layout/$stage.def"
 gds = "$layout/jpp_slice.gds"
 
