@@ -230,7 +230,8 @@ the block's mesh and carries no signal.
 
 The top must feed every strap. The block's own share of the static drop is
 at most 3.0%, from the M9 straps to the cells, at the typical corner (0.70 V)
-with the workload's activity and each of the 18 macros counted at 2.0 mW. The
+with the workload's activity and each of the 18 macros counted at its view's
+power plus 2.0 mW. The
 layout's finish stage refuses a layout over that limit. The top's drop down
 to the straps comes on top of it, so the top's grid has to stay within what
 the chip's budget leaves after the block's 3%.
@@ -243,14 +244,15 @@ testbench's streaming window (1,153 to 7,630 ns, one record every three
 cycles), and idle is the window after it with the clocks running and no
 request (7,638 to 9,558 ns). Both come from the workload run on the routed
 netlist with the clock at 0.9375 ns, timed with the layout's own
-extraction. Clock network, registers and combinational logic are internal
-and switching power, and the leakage of every standard cell is in its own
-column. The base figures are from the layout of run ``base_run15`` and the
-final ones from ``final_run7`` (``make power-table``).
+extraction. Clock network, registers and logic are internal and switching
+power, and the leakage of every standard cell is in its own column. The
+total is the standard cells plus the macros at the power of their Liberty
+view, and nothing else. The figures are from the layouts of release 1.0,
+``base_run16`` and ``final_run8`` (``make power-table``).
 
 .. list-table:: Base revision (mW)
    :header-rows: 1
-   :widths: 10 16 9 9 9 9 10 10 9 9
+   :widths: 10 16 9 9 9 9 10 10 9 12
 
    * - Window
      - Corner
@@ -260,8 +262,8 @@ final ones from ``final_run7`` (``make power-table``).
      - Cell leakage
      - Standard cells
      - Macros, Liberty
-     - Macros, 18 x 2.0
      - Total
+     - IR-drop analysis, each macro (Liberty + 2.0)
    * - idle
      - SS, 0.63 V, 100 C
      - 0.79
@@ -270,8 +272,8 @@ final ones from ``final_run7`` (``make power-table``).
      - 2.12
      - 3.38
      - 53.97 (est.)
-     - 36.00
-     - 93.35 (est.)
+     - 57.35 (est.)
+     - 5.00 (est.)
    * - idle
      - TT, 0.70 V, 25 C
      - 1.00
@@ -280,8 +282,8 @@ final ones from ``final_run7`` (``make power-table``).
      - 0.31
      - 1.91
      - 53.97 (est.)
-     - 36.00
-     - 91.87 (est.)
+     - 55.87 (est.)
+     - 5.00 (est.)
    * - idle
      - FF, 0.77 V, 0 C
      - 1.27
@@ -290,8 +292,8 @@ final ones from ``final_run7`` (``make power-table``).
      - 0.20
      - 2.22
      - 53.97 (est.)
-     - 36.00
-     - 92.19 (est.)
+     - 56.19 (est.)
+     - 5.00 (est.)
    * - full load
      - SS, 0.63 V, 100 C
      - 5.96
@@ -300,8 +302,8 @@ final ones from ``final_run7`` (``make power-table``).
      - 1.33
      - 45.52
      - 54.42 (est.)
-     - 36.00
-     - 135.94 (est.)
+     - 99.94 (est.)
+     - 5.02 (est.)
    * - full load
      - TT, 0.70 V, 25 C
      - 7.64
@@ -310,8 +312,8 @@ final ones from ``final_run7`` (``make power-table``).
      - 0.20
      - 53.39
      - 54.43 (est.)
-     - 36.00
-     - 143.81 (est.)
+     - 107.81 (est.)
+     - 5.02 (est.)
    * - full load
      - FF, 0.77 V, 0 C
      - 9.92
@@ -320,12 +322,12 @@ final ones from ``final_run7`` (``make power-table``).
      - 0.12
      - 69.19
      - 54.43 (est.)
-     - 36.00
-     - 159.62 (est.)
+     - 123.62 (est.)
+     - 5.02 (est.)
 
 .. list-table:: Final revision (mW)
    :header-rows: 1
-   :widths: 10 16 9 9 9 9 10 10 9 9
+   :widths: 10 16 9 9 9 9 10 10 9 12
 
    * - Window
      - Corner
@@ -335,28 +337,28 @@ final ones from ``final_run7`` (``make power-table``).
      - Cell leakage
      - Standard cells
      - Macros, Liberty
-     - Macros, 18 x 2.0
      - Total
+     - IR-drop analysis, each macro (Liberty + 2.0)
    * - idle
      - SS, 0.63 V, 100 C
      - 0.72
      - 0.46
-     - 0.01
+     - 0.00
      - 2.60
      - 3.79
      - 53.97 (est.)
-     - 36.00
-     - 93.76 (est.)
+     - 57.76 (est.)
+     - 5.00 (est.)
    * - idle
      - TT, 0.70 V, 25 C
-     - 0.91
+     - 0.90
      - 0.58
      - 0.01
      - 0.40
      - 1.89
      - 53.97 (est.)
-     - 36.00
-     - 91.86 (est.)
+     - 55.86 (est.)
+     - 5.00 (est.)
    * - idle
      - FF, 0.77 V, 0 C
      - 1.15
@@ -365,8 +367,8 @@ final ones from ``final_run7`` (``make power-table``).
      - 0.25
      - 2.15
      - 53.97 (est.)
-     - 36.00
-     - 92.11 (est.)
+     - 56.11 (est.)
+     - 5.00 (est.)
    * - full load
      - SS, 0.63 V, 100 C
      - 5.84
@@ -375,8 +377,8 @@ final ones from ``final_run7`` (``make power-table``).
      - 1.58
      - 50.70
      - 54.49 (est.)
-     - 36.00
-     - 141.18 (est.)
+     - 105.18 (est.)
+     - 5.03 (est.)
    * - full load
      - TT, 0.70 V, 25 C
      - 7.49
@@ -385,8 +387,8 @@ final ones from ``final_run7`` (``make power-table``).
      - 0.24
      - 58.73
      - 54.49 (est.)
-     - 36.00
-     - 149.22 (est.)
+     - 113.22 (est.)
+     - 5.03 (est.)
    * - full load
      - FF, 0.77 V, 0 C
      - 9.70
@@ -395,25 +397,38 @@ final ones from ``final_run7`` (``make power-table``).
      - 0.15
      - 76.06
      - 54.49 (est.)
-     - 36.00
-     - 166.55 (est.)
+     - 130.55 (est.)
+     - 5.03 (est.)
 
-The macro figures are estimates. The kit's ``fakeram7_64x256`` has one
-typical view (0.70 V, 25 C), which serves every corner, and most of its
-power is internal power on the clock pin, so it barely changes between the
-windows. The specification counts each macro at 2.0 mW for the drop
-analysis. The total adds both, as sign-off does: its ``power_mw`` is the
-Liberty power of every instance in the full-load window at TT plus 2.0 mW a
-macro (142.9 mW for the base layout and 148.2 mW for the final one). Our
-table reads 0.9 mW more there, because it takes the activity of its own
-netlist run where sign-off runs the workload again.
+The chip's budget should take the totals. At TT a working slice draws about
+108 mW (base) or 113 mW (final), up to 124 and 131 mW at FF, and a parked
+slice about 56 to 58 mW at any corner. The standard cells alone are 1.9 mW
+idle and 53.4 mW (base) or 58.7 mW (final) under load at TT.
 
-The chip's budget should take the totals: about 144 mW (base) and 149 mW
-(final) for a working slice at TT, up to 160 and 167 mW at FF, and about
-92 to 94 mW for a parked slice at any corner. These totals count the macros
-twice over (their view and the allowance) and are meant as an upper bound
-until the SRAM has a characterised view. The standard cells alone are
-1.9 mW idle and 53.4 mW (base) or 58.7 mW (final) under load at TT.
+The totals are estimates because of the macros, which are about half of a
+working slice and nearly all of a parked one. The kit's ``fakeram7_64x256``
+has one typical view (0.70 V, 25 C) and no characterised one. That view
+serves every corner, so the macros read the same at SS and FF. Most of their
+power is internal power on the clock pin, and it barely changes between the
+windows either.
+
+The last column is not power of the slice. The specification counts each
+macro at its view's power plus 2.0 mW for the static drop analysis alone
+(see "Supply"), and the column gives that load for each macro, about
+5.0 mW. The 36 mW that the 18 macros get there must stay out of the budget,
+because no slice draws it. ``make power-table`` fails if a total differs
+from the sum of its clock network, registers, logic, cell leakage and macros
+by more than 0.01 mW, which catches the allowance slipping into a total.
+
+Sign-off's ``power_mw`` is the load of that drop analysis, not the slice's
+power. It is the Liberty power of every instance in the full-load window at
+TT plus 2.0 mW a macro, and its ``macro_power_mw`` holds the same 36 mW. The
+release's sign-off runs (``base_signoff_7`` and ``final_signoff_3``) give
+142.9 mW for the base layout and 148.2 mW for the final one, which is 106.9
+and 112.2 mW by the view. The full-load totals at TT read 0.9 mW (base) and
+1.0 mW (final) more than that, because the table takes the activity of its
+own netlist run where sign-off runs the workload again. To compare the two,
+subtract 36.0 mW from ``power_mw``.
 
 Clocks
 ------

@@ -16,6 +16,8 @@ GENERATOR = "scripts/power_table.py"
 GROUPS = ["Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"]
 COLUMNS = ["Internal", "Switching", "Leakage", "Total"]
 WINDOWS = ["idle", "load"]
+PARTS = ["clock_mw", "sequential_mw", "combinational_mw", "cell_leakage_mw", "macro_liberty_mw"]
+TOLERANCE_MW = 0.01
 NUMBER = r"([-+]?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?)"
 ROW = re.compile(rf"^(\w+)\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}%$")
 HEADER = re.compile(r"^Group\s+Internal\s+Switching\s+Leakage\s+Total$")
@@ -121,7 +123,7 @@ def read_session(folder, corner):
     (cells,) = libraries["cells"]
     (macro,) = libraries["macro"]
     return {"voltage_v": cells[0], "temperature_c": cells[1], "macros": macros,
-            "macro_view": macro, "estimate": macro != cells}
+            "macro_view": macro, "view_off_corner": macro != cells}
 
 
 def read_bench(path):
@@ -180,24 +182,58 @@ def build_rows(corners, sessions, windows, each_macro_mw):
             dynamic = {group: groups[group]["Internal"] + groups[group]["Switching"]
                        for group in ("Clock", "Sequential", "Combinational")}
             leakage = sum(groups[group]["Leakage"] for group in ("Clock", "Sequential", "Combinational", "Pad"))
-            cells = groups["Total"]["Total"] - groups["Macro"]["Total"]
-            allowance = session["macros"] * each_macro_mw
+            macro = groups["Macro"]["Total"]
+            total = groups["Total"]["Total"]
+            count = session["macros"]
             row = {
                 "window": window, "corner": corner,
                 "voltage_v": session["voltage_v"], "temperature_c": session["temperature_c"],
                 "start_ns": windows[window][0], "end_ns": windows[window][1],
                 "clock_mw": dynamic["Clock"], "sequential_mw": dynamic["Sequential"],
                 "combinational_mw": dynamic["Combinational"], "cell_leakage_mw": leakage,
-                "cells_mw": cells, "macro_liberty_mw": groups["Macro"]["Total"],
-                "macro_allowance_mw": allowance,
-                "total_mw": groups["Total"]["Total"] + allowance,
-                "macro_estimate": "yes" if session["estimate"] else "no",
-                "macros": session["macros"], "macro_each_mw": each_macro_mw,
+                "cells_mw": total - macro, "macro_liberty_mw": macro, "total_mw": total,
+                "macro_view_off_corner": "yes" if session["view_off_corner"] else "no",
+                "macros": count,
+                "ir_allowance_each_mw": each_macro_mw,
+                "ir_macro_each_mw": macro / count + each_macro_mw,
+                "ir_load_mw": total + count * each_macro_mw,
             }
             for group in ("Clock", "Sequential", "Combinational", "Macro"):
                 for column in ("Internal", "Switching", "Leakage"):
                     row[f"{group.lower()}_{column.lower()}_mw"] = groups[group][column]
             rows.append(row)
+    return rows
+
+
+def check_totals(rows, source):
+    """Fail unless every total is its parts alone, without the drop analysis's allowance."""
+    for row in rows:
+        try:
+            total = float(row["total_mw"])
+            parts = sum(float(row[key]) for key in PARTS)
+            cells = float(row["cells_mw"])
+            macros = int(row["macros"])
+        except (KeyError, ValueError) as error:
+            fail(f"{source}: unreadable row ({error!r})")
+        where = f"{source}: {row['window']} at {row['corner']}"
+        excess = total - parts
+        if abs(excess) > TOLERANCE_MW:
+            fail(f"{where}: the total is {total:.3f} mW, but clock network, registers, logic, cell "
+                 f"leakage and macros add up to {parts:.3f} mW ({excess:+.3f} mW, "
+                 f"{excess / max(macros, 1):+.3f} mW a macro). A total must not carry the drop "
+                 "analysis's allowance for the macros.")
+        if abs(cells + float(row["macro_liberty_mw"]) - total) > TOLERANCE_MW:
+            fail(f"{where}: standard cells and macros do not add up to the total")
+
+
+def read_csv(path):
+    try:
+        lines = [line for line in path.read_text().splitlines() if not line.startswith("#")]
+    except OSError as error:
+        fail(str(error))
+    rows = list(csv.DictReader(lines))
+    if not rows:
+        fail(f"{path} holds no rows")
     return rows
 
 
@@ -213,25 +249,27 @@ def write_csv(path, rows, origin):
 
 def write_rst(path, rows, origin, revision, layout, period_ns, macro_view):
     first = rows[0]
-    count, each = first["macros"], first["macro_each_mw"]
-    headers = ["Window", "Corner", "Clock network", "Registers", "Combinational logic", "Cell leakage",
-               "Standard cells", "Macros, Liberty", f"Macros, {count} x {each:.1f} mW", "Total"]
+    count, each = first["macros"], first["ir_allowance_each_mw"]
+    headers = ["Window", "Corner", "Clock network", "Registers", "Logic", "Cell leakage",
+               "Standard cells", "Macros, Liberty", "Total",
+               f"IR-drop analysis, each macro (Liberty + {each:.1f})"]
     lines = [f".. Generated by {GENERATOR} from {origin}. Do not edit.", "",
-             f".. list-table:: Power of the {revision} revision (mW)",
-             "   :header-rows: 1", "   :widths: 8 16 10 10 12 9 10 12 12 12", ""]
+             f".. list-table:: {revision.capitalize()} revision (mW)",
+             "   :header-rows: 1", "   :widths: 10 16 9 9 9 9 10 10 9 12", ""]
     lines += [f"   {'*' if index == 0 else ' '} - {header}" for index, header in enumerate(headers)]
+    # The macro's view is the kit's model, not a characterised one, so its figures are
+    # estimates at every corner, the view's own included.
     for row in rows:
-        mark = " (estimate)" if row["macro_estimate"] == "yes" else ""
         cells = [{"idle": "idle", "load": "full load"}[row["window"]],
                  f"{row['corner']}, {row['voltage_v']:.2f} V, {row['temperature_c']:.0f} C",
                  f"{row['clock_mw']:.2f}", f"{row['sequential_mw']:.2f}", f"{row['combinational_mw']:.2f}",
                  f"{row['cell_leakage_mw']:.2f}", f"{row['cells_mw']:.2f}",
-                 f"{row['macro_liberty_mw']:.2f}{mark}", f"{row['macro_allowance_mw']:.2f}",
-                 f"{row['total_mw']:.2f}{mark}"]
+                 f"{row['macro_liberty_mw']:.2f} (est.)", f"{row['total_mw']:.2f} (est.)",
+                 f"{row['ir_macro_each_mw']:.2f} (est.)"]
         lines += [f"   {'*' if index == 0 else ' '} - {cell}" for index, cell in enumerate(cells)]
 
     windows = {row["window"]: (row["start_ns"], row["end_ns"]) for row in rows}
-    estimates = list(dict.fromkeys(row["corner"] for row in rows if row["macro_estimate"] == "yes"))
+    off_corner = list(dict.fromkeys(row["corner"] for row in rows if row["macro_view_off_corner"] == "yes"))
     paragraphs = [
         f"The figures come from the workload on the routed netlist in ``{layout}``, with the clock "
         f"at {period_ns} ns. Full load is the streaming window ({windows['load'][0]:.3f} to "
@@ -240,14 +278,15 @@ def write_rst(path, rows, origin, revision, layout, period_ns, macro_view):
         "Clock network, registers and combinational logic are internal plus switching power, as "
         "the timer groups the instances: clock buffers, inverters and clock gates form the clock "
         "network, and a register's clock pin counts with the registers. The leakage of every "
-        "standard cell is in its own column.",
+        "standard cell is in its own column. The total is standard cells and macros, nothing more.",
+        f"The {count} macros are counted at the power of their Liberty view, which is the kit's "
+        f"uncharacterised model with one view ({macro_view[0]:.2f} V, {macro_view[1]:.0f} C)"
+        + (f", also used at {' and '.join(off_corner)}" if off_corner else "")
+        + ". Their figures and every total are therefore estimates.",
+        f"The last column is not power of the slice. It is the load that the static drop analysis "
+        f"puts at each macro, which is its share of the Liberty figure plus the {each:.1f} mW that "
+        "the analysis adds to every macro instance. No budget should take it.",
     ]
-    if estimates:
-        paragraphs.append(f"The macro has one Liberty view only ({macro_view[0]:.2f} V, {macro_view[1]:.0f} C), "
-                          f"so its figures and the totals at {' and '.join(estimates)} are estimates.")
-    paragraphs.append(f"The total adds {each:.1f} mW for each of the {count} macro instances to the power "
-                      "that the Liberty views give for all instances, which is how sign-off composes its "
-                      "``power_mw`` for the full-load window at TT.")
     for paragraph in paragraphs:
         lines += ["", textwrap.fill(paragraph, width=88, break_on_hyphens=False)]
     path.write_text("\n".join(lines) + "\n")
@@ -255,16 +294,29 @@ def write_rst(path, rows, origin, revision, layout, period_ns, macro_view):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--revision", required=True)
-    parser.add_argument("--layout", required=True, help="the layout folder, as given to make")
-    parser.add_argument("--bench-log", required=True, type=pathlib.Path)
-    parser.add_argument("--limits", required=True, help="TOML file with [power] macro_mw")
-    parser.add_argument("--macro", required=True, help="the macro's master name")
-    parser.add_argument("--period-ns", required=True)
-    parser.add_argument("--csv", required=True, type=pathlib.Path)
-    parser.add_argument("--rst", required=True, type=pathlib.Path)
-    parser.add_argument("corners", nargs="+", metavar="CORNER=FOLDER")
+    parser.add_argument("--check", type=pathlib.Path, metavar="CSV",
+                        help="only check the totals of a table written before")
+    parser.add_argument("--revision")
+    parser.add_argument("--layout", help="the layout folder, as given to make")
+    parser.add_argument("--bench-log", type=pathlib.Path)
+    parser.add_argument("--limits", help="TOML file with [power] macro_mw")
+    parser.add_argument("--macro", help="the macro's master name")
+    parser.add_argument("--period-ns")
+    parser.add_argument("--csv", type=pathlib.Path)
+    parser.add_argument("--rst", type=pathlib.Path)
+    parser.add_argument("corners", nargs="*", metavar="CORNER=FOLDER")
     args = parser.parse_args()
+
+    if args.check:
+        check_totals(read_csv(args.check), args.check)
+        print(f"power_table: the totals of {args.check} are their parts")
+        return 0
+    missing = [option for option in ("revision", "layout", "bench_log", "limits", "macro", "period_ns", "csv", "rst")
+               if getattr(args, option) is None]
+    if missing:
+        parser.error("a table needs " + ", ".join("--" + name.replace("_", "-") for name in missing))
+    if not args.corners:
+        parser.error("a table needs at least one CORNER=FOLDER")
 
     corners = []
     for item in args.corners:
@@ -284,18 +336,19 @@ def main():
     each_macro_mw = macro_allowance(args.limits, args.macro)
 
     rows = build_rows(corners, sessions, windows, each_macro_mw)
+    check_totals(rows, "the table")
     origin = f"the layout {args.layout} (revision {args.revision}, 9_final.odb sha256 {layout_digest(args.layout)})"
     args.csv.parent.mkdir(parents=True, exist_ok=True)
     write_csv(args.csv, rows, origin)
+    check_totals(read_csv(args.csv), args.csv)
     write_rst(args.rst, rows, origin, args.revision, args.layout, args.period_ns, views.pop())
 
-    print(f"{'window':6} {'corner':6} {'clock':>8} {'regs':>8} {'comb':>8} {'leak':>8} "
-          f"{'cells':>8} {'macro':>8} {'allow':>8} {'total':>8}  (mW)")
+    print(f"{'window':6} {'corner':6} {'clock':>8} {'regs':>8} {'logic':>8} {'leak':>8} "
+          f"{'cells':>8} {'macros':>8} {'total':>8}  (mW)   {'IR/macro':>8}")
     for row in rows:
         print(f"{row['window']:6} {row['corner']:6} {row['clock_mw']:8.3f} {row['sequential_mw']:8.3f} "
               f"{row['combinational_mw']:8.3f} {row['cell_leakage_mw']:8.3f} {row['cells_mw']:8.3f} "
-              f"{row['macro_liberty_mw']:8.3f} {row['macro_allowance_mw']:8.3f} {row['total_mw']:8.3f}"
-              f"{'  estimate' if row['macro_estimate'] == 'yes' else ''}")
+              f"{row['macro_liberty_mw']:8.3f} {row['total_mw']:8.3f}        {row['ir_macro_each_mw']:8.3f}")
     print(f"power_table: wrote {args.csv} and {args.rst}")
     return 0
 
