@@ -44,6 +44,7 @@ all: synth
 include tools/tools.mk
 -include flow/flow.mk
 include signoff/checks.mk
+include flow/hold_classes.mk
 include flow/power.mk
 -include flow/handoff.mk
 -include tests/unit/unit.mk
