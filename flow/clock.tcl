@@ -74,6 +74,35 @@ foreach gate [concat $gates [lmap inst $macro_gates {list 1 [string map {\\ {}} 
 # delay, which is right for it: its setup and clock-to-output arcs start at
 # the pin.
 build_clock_tree $clock_buffer $clock_tree_buffers $clock_skew_aim_ps
+
+# The builder hangs each macro pin on a BUFx12 behind its gate. The gate
+# alone drives the pin within the view's slew, and the buffer took the macro
+# clock 24 ps later than the write-data registers at FF, which then missed
+# hold into the macros at sign-off. The buffers are taken out.
+set removed 0
+foreach inst $macro_gates {
+  set gated [[$inst findITerm GCLK] getNet]
+  set loads [lsearch -all -inline -not -exact [$gated getITerms] [$inst findITerm GCLK]]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set buffer [[lindex $loads 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} {
+    continue
+  }
+  set output [[$buffer findITerm Y] getNet]
+  set pins [lsearch -all -inline -not -exact [$output getITerms] [$buffer findITerm Y]]
+  if {[llength $pins] != 1 || ![[[[lindex $pins 0] getInst] getMaster] isBlock]} {
+    continue
+  }
+  set pin [lindex $pins 0]
+  $pin disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  $pin connect $gated
+  incr removed
+}
+puts "clock: $removed buffers between macro clock gates and macro clock pins removed"
 global_connect
 detailed_placement
 

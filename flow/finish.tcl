@@ -99,6 +99,7 @@ foreach corner [dict keys $corner_tags] {
   read_spef -corner $corner $layout_dir/$final_stage.spef
 }
 read_budgets
+guard_macro_hold
 report_stage "final"
 report_clock_skew -digits 1
 report_checks -path_delay max -corner slow -group_path_count 5 -format end

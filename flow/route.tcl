@@ -40,6 +40,7 @@ unset_dont_use *_SL
 # extracted, so the routed design is repaired on extracted wires as well.
 # Its setup repair keeps the buffers, and its hold repair takes the hold
 # cells of the settings, not the weak SLVT ones.
+guard_macro_hold
 with_hold_cells [list repair_extracted_timing $route_setup_margin_ps $hold_margin_ps \
   $platform_dir/rcx_patterns.rules $bottom $top] 0
 

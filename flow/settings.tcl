@@ -93,9 +93,18 @@ set clock_tree_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_skew_aim_ps 60
 set hold_margin_ps 5
 
+# The constraints' hold uncertainty, and what the macro clock pins get on top
+# on extracted wires (see guard_macro_hold in setup.tcl)
+set hold_uncertainty_ps 8
+set macro_hold_guard_ps 16
+
 # Hold repair pads with the kit's hold buffers, which give the most delay for
 # their area, and not with the plain buffers that the rest of the flow uses.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Registers under this setup slack get their hold pads on the branches of the
+# short paths, not after the last gate, which the long path passes too.
+set shared_pad_setup_ps 40
 
 # The refill gate stands under its enable pin, not at the root.
 set refill_gate_name u_refill_gate.*

@@ -68,6 +68,22 @@ proc read_constraints {} {
   read_sdc $::sdc_file
 }
 
+# The flow's extraction reads the gated macro clocks about 15 ps earlier at
+# FF than sign-off's does, and hold into the macros passed here and missed
+# there by up to 9 ps. On extracted wires the macro clock pins get that much
+# more hold uncertainty, except in an ECO, which reads sign-off's own
+# parasitics.
+proc guard_macro_hold {} {
+  if {[info exists ::env(ECO_PARASITICS)]} {
+    return
+  }
+  set pins {}
+  foreach inst [macro_instances] {
+    lappend pins [get_pins [string map {\\ {}} [$inst getName]]/clk]
+  }
+  set_clock_uncertainty -hold [expr {$::hold_uncertainty_ps + $::macro_hold_guard_ps}] $pins
+}
+
 # Behind the tree, each port budget counts from the register whose clock
 # arrives nearest the mean, and that register is chosen when the constraints
 # are read. Read before any parasitics, they counted 15 ps early against
@@ -219,6 +235,118 @@ proc with_hold_cells {script {bar_buffers 1}} {
 
 proc repair_hold {margin_ps} {
   with_hold_cells [list repair_timing -hold -hold_margin $margin_ps]
+  move_shared_pads $margin_ps
+}
+
+# Hold repair pads a register's input after the last gate, so that the long
+# paths through that gate pay for the short one. Where the register's setup
+# slack is short, the pads move to the gate inputs whose paths need them, and
+# the gate input of the longest path is left without. Pads that no input
+# needs any more, as the wires came closer, are taken out.
+proc pin_of {iterm} {
+  return [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+}
+
+proc least_arrival {iterm} {
+  set pin [pin_of $iterm]
+  return [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
+}
+
+proc move_shared_pads {hold_margin_ps} {
+  set block [ord::get_db_block]
+  set moved 0
+  set pads 0
+  set last_pads {}
+  foreach inst [$block getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      lappend last_pads [$inst getName]
+    }
+  }
+  foreach name $last_pads {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    set loads [lsearch -all -inline -not -exact [[$output getNet] getITerms] $output]
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set end [lindex $loads 0]
+    if {[$end getMTerm] eq "NULL" || [[$end getMTerm] getName] ne "D"} {
+      continue
+    }
+    set setup [get_property [pin_of $end] slack_max]
+    if {$setup >= $::shared_pad_setup_ps} {
+      continue
+    }
+
+    # the chain of pads back to the gate
+    set chain [list $inst]
+    while {1} {
+      set net [[[lindex $chain 0] findITerm A] getNet]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match hold* [[$driver getInst] getName]]
+          || [llength [$net getITerms]] != 2} {
+        break
+      }
+      set chain [linsert $chain 0 [$driver getInst]]
+    }
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isSequential]} {
+      continue
+    }
+    set gate [$driver getInst]
+    set inputs {}
+    foreach iterm [$gate getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] < 2} {
+      continue
+    }
+
+    # Each input keeps its hold margin without the pads, or gets them. The
+    # gate may drive other loads, whose paths through a padded input must
+    # still meet setup with the route stage's margin.
+    set delay [expr {[least_arrival $output] - [least_arrival [[lindex $chain 0] findITerm A]]}]
+    set longest [lindex [lsort -real -index 1 [lmap iterm $inputs {
+      list $iterm [get_property [pin_of $iterm] slack_max]}]] 0 0]
+    set padded {}
+    set fits 1
+    foreach iterm $inputs {
+      set pin [pin_of $iterm]
+      if {[get_property $pin slack_min] - $delay < $hold_margin_ps} {
+        lappend padded $iterm
+        if {[get_property $pin slack_max] - $delay < $::route_setup_margin_ps} {
+          set fits 0
+        }
+      }
+    }
+    if {$longest in $padded || !$fits} {
+      continue
+    }
+
+    set masters [lmap pad $chain {[$pad getMaster] getName}]
+    $end disconnect
+    foreach pad $chain {
+      set pad_output [[$pad findITerm Y] getNet]
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $pad_output
+    }
+    $end connect $net
+    puts [format "hold pads: %s (%.1f ps) before %s, setup %.1f ps, moved to %s" \
+      [join $masters] $delay [get_full_name [pin_of $end]] $setup \
+      [expr {[llength $padded] ? [join [lmap iterm $padded {get_full_name [pin_of $iterm]}]] : "no input"}]]
+    foreach iterm $padded {
+      foreach master [lreverse $masters] {
+        insert_buffer -buffer_cell $master -load_pins [pin_of $iterm] -buffer_name hold_branch -net_name hold_branch
+        incr pads
+      }
+    }
+    incr moved
+  }
+  puts "hold pads of $moved registers with short setup slack moved to the gate inputs that need them ($pads pads) or taken out"
 }
 
 # SLVT share of the logic cells, against the limit
