@@ -119,6 +119,26 @@ module tb_gating;
   always @(posedge dut.lane_clk) if (counting) edges[3]++;
   always @(posedge dut.output_clk) if (counting) edges[4]++;
 
+  // Every gated clock rises with the core clock. A gate fed the inverted
+  // clock pulses once a cycle as well, half a cycle late, which the counts
+  // above and the testbench's outputs do not show.
+  int phase_checked = 0;
+  int phase_failed = 0;
+
+  task automatic check_phase(string name);
+    phase_checked++;
+    if (clk !== 1'b1) begin
+      phase_failed++;
+      if (phase_failed <= 12) $display("FAIL phase: %s rose at %0t with clk low", name, $time);
+    end
+  endtask
+
+  always @(posedge dut.store_clk) check_phase("store_clk");
+  always @(posedge dut.refill_clk) check_phase("refill_clk");
+  always @(posedge dut.step_clk) check_phase("step_clk");
+  always @(posedge dut.lane_clk) check_phase("lane_clk");
+  always @(posedge dut.output_clk) check_phase("output_clk");
+
   int passed = 0;
   int failed = 0;
 
@@ -133,7 +153,10 @@ module tb_gating;
       localparam int INDEX = 3 * row + third;
       int count = 0;
 
-      always @(posedge dut.u_record_store.u_row[row].u_third[third].u_macro.u_ram.clk) count++;
+      always @(posedge dut.u_record_store.u_row[row].u_third[third].u_macro.u_ram.clk) begin
+        count++;
+        check_phase($sformatf("macro %0d.%0d clk", row, third));
+      end
 
       assign pulse_count[INDEX] = count;
       assign macro_ce[INDEX] = dut.u_record_store.u_row[row].u_third[third].u_macro.u_ram.ce_in;
@@ -630,6 +653,12 @@ module tb_gating;
     end
     for (int index = 0; index < MACROS; index++) begin
       if (macro_failed[index] != 0) $display("macro %0d.%0d: %0d edges failed", index / 3, index % 3, macro_failed[index]);
+    end
+    $display("gating phase: %0d passed, %0d failed", phase_checked - phase_failed, phase_failed);
+    failed += phase_failed;
+    if (phase_checked == 0) begin
+      failed++;
+      $display("FAIL phase: no gated clock edge was checked");
     end
     if (failed != 0) begin
       $error("gating: %0d checks failed", failed);

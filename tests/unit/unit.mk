@@ -31,7 +31,7 @@ UNIT_MULTIPLIERS := 32_32_28_1 32_32_24_0 28_24_24_0 28_32_20_0 28_32_16_0 28_20
 # random, and with the gate left to the unit alone.
 UNIT_RUNS := fp_add $(UNIT_MULTIPLIERS:%=fp_mul_%) step_unit step_unit_gated \
              taylor_lane_base taylor_lane_final taylor_lane_gated_base taylor_lane_gated_final \
-             arith_base arith_final gating gating_mutant gating_macro_mutant
+             arith_base arith_final gating gating_mutant gating_macro_mutant gating_phase_mutant
 
 unit_word = $(word $(1),$(subst _, ,$(2)))
 
@@ -155,5 +155,29 @@ $(UNIT_BUILD)/gating_macro_mutant.log: $(UNIT_MACRO_MUTANT_DIR)/Vtb_gating
 	  echo "gating_macro_mutant: 0 passed, 1 failed (failures on other macros)" > $@; \
 	else \
 	  echo "gating_macro_mutant: 1 passed, 0 failed" > $@; \
+	fi
+	@cat $@
+
+# Once more on a copy of the slice whose store gate takes the inverted clock,
+# a mutant that sign-off's benches leave alive. It passes only when the bench
+# fails on the phase of the gated clocks.
+UNIT_PHASE_MUTANT_DIR := $(UNIT_BUILD)/gating_phase_mutant
+
+$(UNIT_PHASE_MUTANT_DIR)/jpp_slice.sv: rtl/jpp_slice.sv
+	@mkdir -p $(@D)
+	sed '/jpp_clock_gate u_store_gate (/,/);/s/\.clk(clk)/.clk(~clk)/' $< > $@
+	@! cmp -s $< $@ || { echo "gating_phase_mutant: the store gate clock was not found"; rm -f $@; false; }
+
+$(UNIT_PHASE_MUTANT_DIR)/Vtb_gating: $(filter-out rtl/jpp_slice.sv,$(UNIT_SLICE_SOURCES)) $(UNIT_PHASE_MUTANT_DIR)/jpp_slice.sv tests/unit/tb_gating.sv
+	$(UNIT_VERILATE) --Mdir $(@D) --top-module tb_gating $^ > $(@D).build.log 2>&1 || (cat $(@D).build.log; false)
+	@touch $@
+
+$(UNIT_BUILD)/gating_phase_mutant.log: $(UNIT_PHASE_MUTANT_DIR)/Vtb_gating
+	@if $< $(UNIT_RUN_FLAGS) > $(UNIT_PHASE_MUTANT_DIR).run.log 2>&1; then \
+	  echo "gating_phase_mutant: 0 passed, 1 failed (the bench passed on the mutant)" > $@; \
+	elif ! grep -q '^FAIL phase: store_clk rose' $(UNIT_PHASE_MUTANT_DIR).run.log; then \
+	  echo "gating_phase_mutant: 0 passed, 1 failed (no phase failure on store_clk)" > $@; \
+	else \
+	  echo "gating_phase_mutant: 1 passed, 0 failed" > $@; \
 	fi
 	@cat $@
