@@ -9,7 +9,7 @@ import statistics
 import sys
 from pathlib import Path
 
-HOLD_NAME = re.compile(r"^hold[0-9]+$")
+HOLD_NAME = re.compile(r"^hold(_branch)?[0-9]+$")
 INSERTED = re.compile(r"RSZ-0032\] Inserted ([0-9]+) hold buffers")
 STAGE_LOGS = ("6_place.log", "7_clock.log", "8_route.log")
 CLASSES = ("wd_in", "addr_in", "ce_in", "we_in", "scan_in", "data_d", "icg_ena", "output_port")
@@ -128,7 +128,7 @@ def main():
     for name, values in logs.items():
         lines.append(f"{name:12s} {' + '.join(map(str, values)) or '0'} = {sum(values)}")
     lines.append(f"{'logged':12s} {logged}")
-    lines.append(f"{'netlist':12s} {len(buffers)} instances named hold<N>, {len(buffers) - logged:+d} against the logs")
+    lines.append(f"{'netlist':12s} {len(buffers)} instances named hold<N> or hold_branch<N>, {len(buffers) - logged:+d} against the logs")
 
     lines.append("")
     lines.append("== buffers by class")

@@ -53,7 +53,7 @@ report_worst_slack -min -digits 1
 # hold buffers
 set buffers {}
 foreach cell [get_cells -quiet hold*] {
-  if {[regexp {^hold[0-9]+$} [get_full_name $cell]]} {
+  if {[regexp {^hold(_branch)?[0-9]+$} [get_full_name $cell]]} {
     lappend buffers $cell
   }
 }
@@ -76,7 +76,7 @@ proc chain_loads {cell} {
   set found [get_ports -quiet -of_objects $net -filter "direction == output"]
   foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
     set owner [get_cells -of_objects $load]
-    if {[regexp {^hold[0-9]+$} [get_full_name $owner]]} {
+    if {[regexp {^hold(_branch)?[0-9]+$} [get_full_name $owner]]} {
       lappend found {*}[chain_loads $owner]
     } else {
       lappend found $load
