@@ -4,8 +4,9 @@ Design review
 The plan of the slice was reviewed before design work by reviewers who had
 no part in it and were given only the requirements and the plan. They worked
 concrete cases through it and reported the faults that they could show. A
-second review of the plan followed later with three more cases. The plan was
-fixed as below, and each fix has a test or run that covers it. Test names are
+second review of the plan followed later with three more cases, and the
+plan of release 1.1 (macro clock gating and hold recovery) was reviewed as
+well. The plan was fixed as below, and each fix has a test or run that covers it. Test names are
 the testbench runs (``+test=NAME``) unless said otherwise.
 
 .. list-table::
@@ -153,3 +154,36 @@ the testbench runs (``+test=NAME``) unless said otherwise.
        older beat and behind a read.
      - ``refill_during_prediction``: a request exactly four cycles after
        the last beat
+   * - R9
+     - A parked slice was given as 91.9 mW at TT: 1.9 mW of standard cells,
+       54.0 mW of the macros' view and 36.0 mW of the 2.0 mW a macro that
+       the specification fixes for the static drop analysis. Each macro was
+       charged twice, and with the macro clocks gated the view gives about
+       4 mW, so the release's expectation of about 40 mW could not be met.
+     - serious
+     - The power table's totals take the view's macro power, marked as an
+       estimate, and the drop analysis's load of each macro (view plus
+       2.0 mW) stands in a column of its own.
+     - ``make power-table``, which fails when a total is not the sum of its
+       parts; the tables of release 1.0 and 1.1 in the integration notes
+   * - R9a
+     - The final revision had about 11 ps of the 80 ps skew limit left, and
+       the smallest gate drives the macro's 25 fF clock pin with a slew
+       beyond the view's 227 ps.
+     - minor
+     - The macro gates are ``ICGx4`` (about 100 ps of slew at SS by
+       Liberty), and the tree builder balances the gated macro pins.
+     - ``skew-check``, which also reads the slew at the macro clock pins
+   * - R9b
+     - No result depends on a macro's ``ce_in`` being low outside its
+       accesses, so a gate tied open passes the unchanged testbench.
+     - minor
+     - The gating unit bench asserts that each macro clock pulses in every
+       access cycle and in no other.
+     - ``make unit``: the gating bench and ``gating_macro_mutant``
+   * - R9c
+     - The rules that every gate opens in reset and that each datapath gate
+       has a software bit do not fit gates that follow the access alone.
+     - minor
+     - The specification states both exceptions for the macro gates.
+     - the gating bench's reset and idle scenes

@@ -36,3 +36,14 @@ base_run16,2026-12-26,65d08c6,final,12.0,0,7.2,0,0,13232,24.7,"flow with the rou
 final_run8,2026-12-26,65d08c6,final,10.4,0,7.6,0,0,14255,29.1,"flow with the router's own commands behind hooks in tools/: routed DEF identical to final_run7"
 base_eco1,2026-12-26,65d08c6,ECO,16.0,0,7.3,0,0,,24.7,"make layout-eco with eco/timing_repair.tcl on a copy of base_run16, sign-off parasitics: nothing to fix, 260 hold pads added and 23 resized, 669 nets rerouted; slack, electrical, routing and drc pass"
 release_3,2026-12-26,65d08c6,sign-off (both),15.0,0,7.3,0,0,13232,24.7,"make signoff SIGNOFF_ARGS=--release from a clean clone of f166069: routed DEFs identical to base_run16 and final_run8; final SIGNOFF PASS (30 passed) with the record check; the base sign-off refused an output folder written by a leftover run and was run again by the same command in the clone: SIGNOFF PASS (29 passed); own checks pass on both; final setup +12.1 ps, hold +7.5 ps"
+trial1,2026-12-26,3bf8ee9,final,,,,,,,,"macro gates ICGx4, moved beside their pins at the clock stage; chains in leaf order; hold cells HB1xp67 to HB4xp67: hold buffers 3,482 (base) and 3,965 (final); base port skew 59.8 ps at SS in the finish stage (18 port registers in channel X); final passed the finish stage at +10.4 / +6.9 ps"
+trial2,2026-12-26,3bf8ee9,final,,,,,,,,"base: gates held before the first global placement, legalized among unplaced cells into one cluster in the centre channel; discarded"
+trial3,2026-12-26,3bf8ee9,final,,,,,,,,"gates and store control flops held, placement started again: base port skew 22.1 ps, 4,022 hold buffers; final missed setup by 52.3 ps at the refill gate enable"
+trial4,2026-12-26,3bf8ee9,final,,,,,,,,"placement refined around the held cells: finish stage base +14.0 / +5.7 ps, final +10.5 / +2.3 ps; sign-off of base: hold -6.0 ps on 11 write-data inputs of the macros"
+trial5,2026-12-26,3bf8ee9,final,19.7,0,6.0,,,,,"BUFx12 behind each macro gate taken out: 3,928 and 3,167 hold buffers; sign-off of base: hold -9.3 ps on 15 write-data inputs where the flow read +6.0 ps"
+trial6,2026-12-26,3bf8ee9,route,18.9,0,5.8,,,,,"route stage of base only: 16 ps macro hold guard in every repair gave 4,172 hold buffers; on extracted wires only, the pads of 6 registers were taken out"
+trial7,2026-12-26,3bf8ee9,final,13.9,0,5.3,,,,28.3,"flow f528945 before its log lines for moved pads: sign-off of base passed every check but record (setup +15.2 ps, hold +7.1 ps); routed DEF files identical to base_run17 and final_run9"
+base_run17,2026-12-26,3bf8ee9,final,13.9,0,5.3,0,0,12454,28.3,"flow f528945 (release 1.1): 3,701 hold buffers (8,361 in base_run16), skew 57.4 ps, macro clock slew 77.9 ps at SS; finish-stage hold includes the 16 ps guard at the macro clock pins"
+final_run9,2026-12-26,3bf8ee9,final,15.5,0,7.0,0,0,13852,30.7,"flow f528945 (release 1.1): 3,564 hold buffers (9,445 in final_run8), skew 52.7 ps, macro clock slew 77.8 ps at SS"
+base_signoff_8,2026-12-26,3bf8ee9,sign-off,15.2,0,7.1,0,0,12454,28.3,"whole sign-off on base_run17 with --record: SIGNOFF PASS, 28 passed; IR 0.27%, port skew 25.5 ps, power_mw 92.3 (56.3 by the view)"
+final_signoff_4,2026-12-26,3bf8ee9,sign-off,20.9,0,7.8,0,0,13852,30.7,"whole sign-off on final_run9 with --record: SIGNOFF PASS, 29 passed, frozen 8 of 8; IR 0.28%, port skew 22.6 ps, power_mw 98.5 (62.5 by the view)"
