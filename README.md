@@ -12,53 +12,69 @@ grid.
 
 ![Floorplan of the routed base layout](runs/images/base_floorplan.png)
 
-The routed base layout (run `base_run16` in [runs/runs.csv](runs/runs.csv))
+The routed base layout (run `base_run17` in [runs/runs.csv](runs/runs.csv))
 with its supply wiring and signal wires hidden: standard cells in green,
 the 18 macros in six columns of three, the channels between the columns,
 the logic band along the south edge and the pin groups on the die edge.
 The full pictures of both revisions, with the M8 and M9 mesh, and their
 congestion and density maps are in [runs/images/](runs/images/).
 
-## Release 1.0
+## Release 1.1
 
-This is release 1.0 of the block. Its figures come from the layouts
-`base_run16` and `final_run8`, made by the flow of commit 0d2b4c7 from the
-RTL frozen at commit 65d08c6, judged by the machine's `signoff` command
-(whole runs `base_signoff_7` and `final_signoff_3`, recorded in
-[runs/signoff.csv](runs/signoff.csv)) and by the project's own checks.
-The release run `release_3` ([runs/release_3.rst](runs/release_3.rst)) is
-`make signoff SIGNOFF_ARGS=--release` on a clean clone of commit f166069:
-it rebuilt both revisions to the same routed DEF files, wrote and checked
-their hand-off views, gave SIGNOFF PASS under the release bars for each
-with every recorded figure matched, and passed the own checks. The base
-revision's sign-off had to be started again by the same command in that
-clone, because a leftover run had written into its output folder; the
-record says so. Later commits change only documents, records and a comment.
+This is release 1.1 of the block. It gates each macro clock by the macro's
+access and cuts the hold buffers at their causes, in the outline, pins,
+macro placement and grid of release 1.0. Its figures come from the layouts
+`base_run17` and `final_run9`, made by the flow of commit f528945 from
+the RTL of commit 3bf8ee9, judged by the machine's `signoff` command
+(whole runs `base_signoff_8` and `final_signoff_4`, recorded in
+[runs/signoff.csv](runs/signoff.csv)) and by the project's own checks. The
+record of the change, with every figure before and after, is
+[runs/recovery_1_1.rst](runs/recovery_1_1.rst). The release run `release_4`
+([runs/release_4.rst](runs/release_4.rst)) is `make signoff
+SIGNOFF_ARGS=--release` on a clean clone of commit d91ea6e: it rebuilt both
+revisions to the same routed DEF files, wrote and checked their hand-off
+views, gave SIGNOFF PASS under the release bars for each with every
+recorded figure matched, and passed the own checks. Later commits change
+only documents and records.
+
+Release 1.0 is commit f166069 (release run `release_3`,
+[runs/release_3.rst](runs/release_3.rst)). Its `make signoff
+SIGNOFF_ARGS=--release` from a clean clone of that commit was started again
+after release 1.1 and had not finished when this README was written.
 
 | Target | Required | Base | Final | Run |
 | --- | --- | --- | --- | --- |
-| Clock, setup in functional mode at SS, 5% OCV, 28 ps uncertainty | 1066.7 MHz, slack ≥ 0 | +15.0 ps | +12.1 ps | sign-off `slack` |
-| Hold at FF, 8 ps uncertainty | slack ≥ 0 | +7.3 ps | +7.5 ps | sign-off `slack` |
+| Clock, setup in functional mode at SS, 5% OCV, 28 ps uncertainty | 1066.7 MHz, slack ≥ 0 | +15.2 ps | +20.9 ps | sign-off `slack` |
+| Hold at FF, 8 ps uncertainty | slack ≥ 0 (release 1.1 aim ≥ +7.0 ps) | +7.1 ps | +7.8 ps | sign-off `slack` |
 | Setup and hold in shift mode (100 MHz) | met | met | met | sign-off `slack` |
 | Request to first predicted record | ≤ 32 cycles | 26 cycles, every request | 26 cycles | testbench `latency` |
 | One record every three cycles | 3.0 | 3.0 over 2,304 records | 3.0 | testbench `workload` |
 | Bit-exact to the reference model | every record | every record of 10 runs | every record of 10 runs | sign-off `bench`, `gatesim` |
-| Macro read data passes only the row select before capture | by structure | 6:1 select held in placement (2,539 cells) | held (2,532 cells) | flow placement stage |
-| Idle standard-cell power against full load | ≤ 15% | 3.6% (1.91 of 53.4 mW) | 3.2% (1.89 of 58.7 mW) | own `idle-power-check` |
-| Power for the chip's budget, with the macros | figures | 143.8 mW full load, 91.9 mW idle (TT) | 149.2 and 91.9 mW | [power table](doc/integration.rst) |
-| Skew within the core domain, over every register and macro clock pin | ≤ 80 ps | 62.6 ps (worst at SS) | 69.1 ps (worst at SS) | own `skew-check` |
-| Port registers within 5% of the period of the mean arrival | ≤ 46.9 ps | 19.2 ps at SS | 29.4 ps at SS | sign-off `clocks` |
-| SLVT share of cells | ≤ 35% | 24.7% | 29.1% | own `vt-check` |
-| Static IR drop per rail, macros at 2.0 mW | ≤ 3% | 0.28% | 0.27% | sign-off `ir` |
+| Macro read data passes only the row select before capture | by structure | 6:1 select held in placement (2,402 cells) | held (2,489 cells) | flow placement stage |
+| Parked slice (idle window), TT, macros by their view (estimate) | ≤ 6 mW (release 1.0: 55.9 mW) | 4.0 mW | 3.9 mW | [power table](doc/integration.rst) |
+| Full load, TT, macros by their view (estimate) | ≤ 66 mW base, ≤ 72 mW final (release 1.0: 107.8, 113.2) | 57.2 mW | 63.5 mW | [power table](doc/integration.rst) |
+| Idle standard-cell power against full load | ≤ 15% | 3.3% (1.69 of 51.8 mW) | 2.7% (1.59 of 58.1 mW) | own `idle-power-check` |
+| Static IR drop per rail, each macro at its view plus 2.0 mW | ≤ 3% | 0.27% | 0.28% | sign-off `ir` |
+| Skew within the core domain, over every register and gated macro clock pin | ≤ 80 ps | 57.4 ps (worst at SS) | 52.7 ps (worst at SS) | own `skew-check` |
+| Slew at the macro clock pins, SS | ≤ 227 ps (macro view) | 77.9 ps | 77.8 ps | own `skew-check` |
+| Port registers within 5% of the period of the mean arrival | ≤ 46.9 ps | 25.5 ps at SS | 22.6 ps at SS | sign-off `clocks` |
+| Hold buffers, clock and route stages together | ≤ half of release 1.0 (4,179 base, 4,716 final) | 3,701 (release 1.0: 8,361) | 3,564 (release 1.0: 9,445) | `make hold-classes` |
+| SLVT share of cells | ≤ 35% | 28.2% | 30.7% | own `vt-check` |
 | Signal routing M1 to M7, power on M8 and M9 | M7 top | passed | passed | sign-off `routing` |
 | DRC, LVS, equivalence, gate simulation | pass | pass | pass | sign-off |
 | Coverage of lines and branches | ≥ 90% | 100% and 99.5% | 100% and 99.5% | sign-off `coverage` |
-| Mutants caught | ≥ 85% | 29 of 30 (96.7%) | 29 of 30 (96.7%) | sign-off `mutants` |
+| Mutants caught | ≥ 85% | 28 of 30 (93.3%) | 28 of 30 (93.3%) | sign-off `mutants` |
 | Outline | die ≤ 53,012 um², 3:2 | 282.096 x 187.920 um (53,011 um²) | the same | sign-off `goals`, `frozen` |
 | Pins, macro placement and power grid of the final revision | as the base | - | unchanged | sign-off `frozen`, own `frozen-design-check` |
-| Starting utilization | 50% (base), about 54% (final) | 49.85% | 54.84% | `layout-check` |
-| Cell count | about 48,000 (estimate) | 72,982; plan corrected to about 74,000 | 81,013 | synthesis |
+| Starting utilization | 50% (base), about 54% (final) | 49.30% | 54.86% | `layout-check` |
+| Cell count | about 48,000 (estimate) | 71,648 after synthesis; plan corrected to about 74,000 | 80,735 | synthesis |
 | Resident entries | 320 to 512 | 384 (18 macros) | 384 | RTL |
+
+The power rows take the macros at the power of their Liberty view, which
+is typical only, so they are estimates. The 2.0 mW a macro that the
+specification fixes for the static drop analysis counts in the IR row
+alone; sign-off's `power_mw` (92.3 mW base, 98.5 mW final) is that
+analysis's load, the view plus 36 mW.
 
 ## What is closed, estimated and open
 
@@ -67,40 +83,53 @@ SIGNOFF PASS, the final one with its ports, pins, pin order, outline and
 supply-only layers (V7 to M9) held to the base layout, and the own checks
 pass on both layouts, the final revision's macro placement and supply
 wiring compared shape by shape with the base. Nothing is pending in
-`signoff/pending`. The specification, the reference model and its vectors,
-the RTL (frozen at 65d08c6), the testbench, synthesis, equivalence, the
-floorplan, scan (16 chains, shift simulated through every chain), the
-clock tree with the macros balanced among the registers, routing, the GDS,
-IR drop and the hand-off views are closed. The ECO stage has run once on
-the base layout ([runs/eco_base.rst](runs/eco_base.rst)).
+`signoff/pending`. The power and hold targets of release 1.1 are met. The
+specification, the reference model and its vectors, the RTL, the
+testbench (locked), synthesis, equivalence, the floorplan, scan (16
+chains in leaf order, shift simulated through every chain), the clock tree
+with the gated macros balanced among the registers, routing, the GDS, IR
+drop and the hand-off views are closed.
 
 Estimated: SRAM timing and power rest on the kit's typical-only macro view,
 so every path through a macro and every macro power figure is an estimate,
 and the GDS holds the macros as their LEF outlines only. The kit has one set
-of RC rules for every corner.
+of RC rules for every corner. Sign-off's extraction reads the gated macro
+clocks about 15 ps later at FF than the flow's own, and the flow allows for
+that with 16 ps of hold uncertainty at the macro clock pins; the base
+revision's signed-off hold slack is +7.1 ps with it.
 
 Open: DRC runs on the windows that the command draws, and leaves out the
-rules that the kit's stock blocks break too (15 on the base layout, 14 on
-the final one). The one mutant that the sign-off benches miss (the store
-clock gate's enable stuck at 1) changes no output; the gating bench of
-`make unit` catches it.
+rules that the kit's stock blocks break too. GATE.S.1 is one of them: the
+sampled windows (111 of 551) hold 484 of its markers in 70 spots on the
+base layout and 414 in 61 on the final one, and none lies in row 151, the
+row under the macro columns where release 1.0's 11 markers were. Those 11
+reproduce with the kit's cells alone. Of the spots inside the core, 62 of
+70 and 51 of 61 include a kit cell whose gate ends short of its
+neighbours', but in the 14 spots tried the cells under the marker, taken
+alone, give none, so their cause is not shown
+([runs/recovery_1_1.rst](runs/recovery_1_1.rst)). Two mutants survive the
+sign-off benches, the store clock gate's enable stuck at 1 and the store
+gate fed the inverted clock; neither changes an output, and the gating
+bench of `make unit` catches both.
 
-## Changes in release 1.0
+## Changes in release 1.1
 
-- The macro clock pins are sinks of the register clock tree, and the skew
-  target and `skew-check` count them (62.6 and 69.1 ps, against 227.9 and
-  333.5 ps with the macros hung on buffers beside the nearest leaf).
-- The outline is a goal of the limits (die area at most 53,012 um²), and
-  the final revision's frozen table also holds the supply-only layers.
-- `frozen-design-check` compares the final revision's macros and supply
-  wiring with the base layout.
-- Power table for the chip's budget in the integration notes
-  (`make power-table`).
-- Hand-off constraints with the port budgets written out, which read
-  without the sign-off installation and give the sign-off slack.
-- The ECO stage reads sign-off's parasitics, and has run once.
-- The floorplan picture (`make layout-images`).
-- The router's own commands stand behind hooks in `tools/`.
+- Each of the 18 macros has its own clock gate (`ICGx4` beside its clock
+  pin), enabled from the flop that drives its `ce_in` and opened in shift.
+  The RTL change is commit 3bf8ee9, the only one since the freeze.
+- The power table's totals take the macros by their view; the drop
+  analysis's 2.0 mW a macro stands in its own column.
+- Scan chains are stitched again in leaf order after the clock tree; hold
+  repair pads with the kit's hold cells only; hold pads after the last gate
+  of a setup-critical register move to the short path's own branch or go;
+  the macro clock pins carry 16 ps of extra hold uncertainty on extracted
+  wires.
+- `skew-check` also reads the slew at the macro clock pins; `make
+  hold-classes` counts the hold buffers by the endpoints they serve; the
+  gating bench checks every macro clock against the accesses and the phase
+  of every gated clock.
+- The route stage keeps its first congestion report with the route guides,
+  and `scripts/channel_usage.py` gives the channels' global-route usage.
 
 ## Hand-off
 
@@ -137,6 +166,7 @@ itself uses OpenROAD's commands and KLayout for the GDS merge and pictures.
 | `make own-checks` | the project's own checks that sign-off does not make |
 | `make handoff` | hand-off views: GDS, LEF, netlists, Liberty and SPEF at three corners, constraints by mode, with their checks and `handoff.sha256` |
 | `make power-table` | idle and full-load power at SS, TT and FF for the chip's budget |
+| `make hold-classes` | the routed layout's hold buffers by the class of endpoint that they serve, with each class's hold need |
 | `make layout-eco ECO_SCRIPT=eco/timing_repair.tcl` | an ECO on the signed-off final database, timed with sign-off's parasitics ([eco/README.rst](eco/README.rst)) |
 | `make signoff` | both revisions from a clean checkout to GDS and hand-off views, then `signoff` and the own checks on each; `SIGNOFF_ARGS=--release` applies the release bars |
 
