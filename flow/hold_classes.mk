@@ -1,6 +1,6 @@
 # Hold buffers of the routed layout by the endpoints they serve, at FF in the functional mode
 
-# It uses the layout, folders, limits and helpers of the own checks, so it is
+# It uses the layout, folders, limits and make functions of the own checks, so it is
 # included after signoff/checks.mk.
 HOLD_CLASSES_WORK = $(CHECKS_DIR)/hold_classes
 HOLD_CLASSES_NETLIST ?= $(CHECK_LAYOUT)/9_final.v

@@ -1,4 +1,4 @@
-# Libraries, corners, wire values and stage helpers shared by every stage
+# Libraries, corners, wire values and stage procedures shared by every stage
 
 set flow_dir $::env(FLOW_DIR)
 set layout_dir $::env(LAYOUT_DIR)

@@ -446,7 +446,7 @@ module tb_gating;
     end
   end
 
-  // traffic helpers
+  // traffic tasks
   task automatic add_request(int first, int last);
     request_queue.push_back('{first: 9'(first), last: 9'(last)});
   endtask

@@ -35,7 +35,7 @@ SIGNOFF_ARGS=--release` on a clean clone of commit d91ea6e: it rebuilt both
 revisions to the same routed DEF files, wrote and checked their hand-off
 views, gave SIGNOFF PASS under the release bars for each with every
 recorded figure matched, and passed the own checks. Later commits change
-only documents and records.
+only documents, records and three comments.
 
 Release 1.0 is commit f166069 (release run `release_3`,
 [runs/release_3.rst](runs/release_3.rst)). Its `make signoff
