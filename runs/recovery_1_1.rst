@@ -632,6 +632,19 @@ What was not checked
   were read; their logs are not kept.
 - The GATE.S.1 spots inside the core are not explained (above), and DRC is
   sampled (111 of 551 windows).
-- Release 1.0's ``make signoff SIGNOFF_ARGS=--release`` from a clean clone
-  of commit f166069 was started after ``release_4`` and had not finished
-  when this record was written.
+
+Release 1.0 still builds
+------------------------
+
+``make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=12 LAYOUT_THREADS=8`` on a
+fresh clone of release 1.0's commit f166069, with an empty ``build/`` and
+``HOME``, after ``release_4`` (run ``release_5``, 80 minutes, exit status 0).
+It rebuilt the routed DEF files of ``base_run16`` and ``final_run8``
+(``190a0d01...`` and ``ad184b7a...``) and passed as release 1.0 did:
+
+.. code-block:: text
+
+   SIGNOFF PASS jpp_slice-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   5 passed, 0 failed
+   SIGNOFF PASS jpp_slice-final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   6 passed, 0 failed

@@ -48,3 +48,4 @@ final_run9,2026-12-26,3bf8ee9,final,15.5,0,7.0,0,0,13852,30.7,"flow f528945 (rel
 base_signoff_8,2026-12-26,3bf8ee9,sign-off,15.2,0,7.1,0,0,12454,28.3,"whole sign-off on base_run17 with --record: SIGNOFF PASS, 28 passed; IR 0.27%, port skew 25.5 ps, power_mw 92.3 (56.3 by the view)"
 final_signoff_4,2026-12-26,3bf8ee9,sign-off,20.9,0,7.8,0,0,13852,30.7,"whole sign-off on final_run9 with --record: SIGNOFF PASS, 29 passed, frozen 8 of 8; IR 0.28%, port skew 22.6 ps, power_mw 98.5 (62.5 by the view)"
 release_4,2026-12-26,3bf8ee9,sign-off (both),15.2,0,7.1,0,0,12454,28.2,"make signoff SIGNOFF_ARGS=--release from a clean clone of d91ea6e, 81 minutes: routed DEFs identical to base_run17 and final_run9; SIGNOFF PASS for base (29 passed) and final (30 passed) with the record check; hand-off checks and own checks pass on both; final setup +20.9 ps, hold +7.8 ps"
+release_5,2026-12-26,65d08c6,sign-off (both),15.0,0,7.3,0,0,13232,24.7,"release 1.0 still builds: make signoff SIGNOFF_ARGS=--release from a clean clone of f166069 after release_4, 80 minutes: routed DEFs identical to base_run16 and final_run8; SIGNOFF PASS for base (29 passed) and final (30 passed) with its own record check; own checks pass"

@@ -38,9 +38,12 @@ recorded figure matched, and passed the own checks. Later commits change
 only documents, records and three comments.
 
 Release 1.0 is commit f166069 (release run `release_3`,
-[runs/release_3.rst](runs/release_3.rst)). Its `make signoff
-SIGNOFF_ARGS=--release` from a clean clone of that commit was started again
-after release 1.1 and had not finished when this README was written.
+[runs/release_3.rst](runs/release_3.rst)). It still builds from its own
+checkout: `make signoff SIGNOFF_ARGS=--release` on a clean clone of f166069
+after release 1.1 (run `release_5`, 80 minutes) rebuilt its routed DEF files
+(sha256 `190a0d01...` and `ad184b7a...`), gave SIGNOFF PASS under the
+release bars for both revisions with its own recorded figures matched, and
+passed its own checks.
 
 | Target | Required | Base | Final | Run |
 | --- | --- | --- | --- | --- |
