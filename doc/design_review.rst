@@ -4,10 +4,14 @@ Design review
 The plan of the slice was reviewed before design work by reviewers who had
 no part in it and were given only the requirements and the plan. They worked
 concrete cases through it and reported the faults that they could show. A
-second review of the plan followed later with three more cases, and the
-plan of release 1.1 (macro clock gating and hold recovery) was reviewed as
-well. The plan was fixed as below, and each fix has a test or run that covers it. Test names are
-the testbench runs (``+test=NAME``) unless said otherwise.
+second review of the plan followed later with three more cases. The plans
+of release 1.1 (macro clock gating and hold recovery) and release 1.2 (ECO 1,
+the range error register) were reviewed as well, the latter together with
+the released interface document. The plan was fixed as below, and each fix
+has a test or run that covers it. Test names are the testbench runs
+(``+test=NAME``) unless said otherwise. For release 1.2 they are runs of the
+patched testbench, which sign-off's gate-level simulation of
+``jpp_slice_eco1-<revision>`` runs on the ECO'd netlist.
 
 .. list-table::
    :header-rows: 1
@@ -187,3 +191,107 @@ the testbench runs (``+test=NAME``) unless said otherwise.
      - minor
      - The specification states both exceptions for the macro gates.
      - the gating bench's reset and idle scenes
+   * - R10
+     - The control registers run on ``ctrl_clk``, a gated branch of the core
+       tree. With control edges on the even core edges, a request taken in
+       cycle 2 sets ``STATUS`` bit 8 at edge 3. A ``RANGE_ERROR`` flop on a
+       control leaf is not clocked at edge 3, and by edge 4 the error has
+       passed, so bit 8 reads 1 and the register 0 until the bit is
+       cleared. A flop behind a datapath gate fails alike, since an invalid
+       request opens no gate.
+     - serious
+     - The new flops are ungated core flops, as the sticky bits are, and
+       each joins a leaf with the sticky bits' gate ancestry. The ECO stage
+       checks the ancestry by query and budgets each leaf's added load
+       against the skew left under 80 ps (22.6 ps base, 27.3 ps final).
+     - ``range_error`` on the ECO'd netlist: invalid requests taken on both
+       phases of the control clock; the ECO stage (``flow/eco1.tcl``, log
+       ``build/eco1/<revision>/layout/10_eco_route.log``); ``skew-check`` on the
+       ECO'd layouts; ``make eco1-bench-release``, in which the patched
+       testbench fails on release 1.1's netlist
+   * - R11
+     - The plan said that a read in the loading control cycle returns the
+       old value. With control edges on the even core edges, a request taken
+       in cycle 2 loads the register at edge 3, and a read taken at edge 4
+       returns the new value. Only a request taken in cycle 3, which loads at
+       edge 4, gives the old one.
+     - serious
+     - The interface document states the read by core edges. A read returns
+       the value held in the core cycle that ends with the control edge at
+       which its address is taken.
+     - ``range_error``: reads of 0x014 at the loading edge and one core edge
+       later, on both phases
+   * - R12
+     - Bits 30 and 31 were to be registered from the request's own
+       comparisons. The ECO matches registers by name, so the comparators
+       would hang on ``req_first[8:0]`` and ``req_last[8:0]``, whose nets
+       start the base revision's worst setup path (``req_last[7]`` to a
+       store address flop, +15.2 ps at SS). Those 18 nets would be routed
+       again, and the two flops would become port registers held to the
+       port window.
+     - serious
+     - Every field and both cause bits come from the sequencer's own
+       registers in the cycle after the accepting edge. Bit 30 is
+       ``next_entry`` - 1 above ``last_entry`` and bit 31 its inverse. The
+       limit is not kept, since it follows the resident count.
+     - ``range_error``: one invalid request, one right after a valid
+       request, a count written at the accepting edge; the ECO stage, which
+       fails when a request port net is touched; the ECO 1 run record
+       (``runs/eco1.rst``), which lists the request port nets as untouched
+       and gives the worst paths before and after
+   * - R13
+     - The earlier ECO stage run, on a base layout with nothing to fix,
+       padded 372 endpoints that met hold narrowly with 260 buffers, resized
+       23 cells and routed 669 nets again, 1.21 for each net it touched.
+       ECO 1 touches about 250 to 300 nets of its own, so the two together
+       come near 1,000 rerouted nets, and resized cells of the start layout
+       cannot be named in the frozen table before the repair has run.
+     - serious
+     - The ECO's repair reads sign-off's parasitics and keeps every cell and
+       net of the start layout, so it can only size the new cells and insert
+       buffers and hold cells on the new nets. Hold is looked at only on the
+       endpoints of the changed cones. The ECO stage fails when a cell of
+       the start layout is moved or resized, or when more than 1,000 nets
+       are rerouted.
+     - the ECO stage's log; sign-off's ``[frozen]`` figures of
+       ``jpp_slice_eco1-<revision>`` (cells moved, resized and removed, nets
+       rerouted) for both revisions
+   * - R13a
+     - Only the first invalid request was kept, so a second one taken
+       before software cleared bit 8 left no trace.
+     - minor
+     - Bit 29 is set when a later invalid request is taken while bit 8 is
+       set.
+     - ``range_error``: two invalid requests in a row
+   * - R13b
+     - The ``axi_rdata`` bits that read 0 in every register of release 1.1
+       were thought to have no flop, so the read select would need up to 12
+       new output flops.
+     - minor
+     - None is needed, since the routed netlists hold all 32 ``axi_rdata``
+       flops. The cells that drove their constant data are named among the
+       removed cells.
+     - the ECO 1 run record (cones, cell counts, removed cells with the
+       drivers of the constant ``axi_rdata`` data); sign-off's ``[frozen]``
+       figures
+   * - R13c
+     - The scan flops invert along a chain, so a chain that gains an odd
+       number of flops changes the polarity at its ``scan_out``.
+     - minor
+     - The scan check takes each chain's order and inversions from the ECO
+       netlist.
+     - ``scan-check`` on the ECO'd layouts
+   * - R13d
+     - The goal of 1,000 rerouted nets was read as nearer 2% of the
+       layout, which was taken to hold about 50,000 nets.
+     - minor
+     - None. The routed base layout holds 98,386 nets, so the goal is about
+       1%.
+     - net count of the base revision's ``9_final`` DEF
+
+The plain cases of release 1.2 came out as planned when worked through the
+plan: one invalid request, two in a row, one right after a valid request, an
+error and the clearing write in one core cycle, each reset alone, and a
+count written at the accepting edge. They are cases of ``range_error`` too,
+together with the value of ``ID``. Whether these checks pass is recorded with
+the release 1.2 runs.

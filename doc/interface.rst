@@ -229,7 +229,9 @@ record of the request, whatever is written to them later.
 
 A request is invalid if ``req_first > req_last``, or if ``req_last`` is at or
 above the smaller of ``RESIDENT_COUNT`` and ``ENTRIES``. An invalid request is
-taken, makes no record, and sets the sticky range error bit in ``STATUS``.
+taken, makes no record, and sets the sticky range error bit in ``STATUS``. The
+first invalid request after that bit was clear is kept in ``RANGE_ERROR`` (see
+"Range error register").
 
 For a valid request taken in cycle 0, the slice reads entry ``req_first`` in
 cycle 1 and each following entry three cycles after the one before, and
@@ -275,8 +277,9 @@ are not written.
    * - 0x000
      - ``ID``
      - [31:0], read only
-     - 0x4A50_0180 (base), 0x4A50_1180 (final)
-     - [31:16] 0x4A50, [15:12] revision (0 base, 1 final), [9:0] ``ENTRIES``
+     - 0x4A50_0580 (base), 0x4A50_1580 (final)
+     - [31:16] 0x4A50, [15:12] revision (0 base, 1 final), [11:10] ECO level
+       (1), [9:0] ``ENTRIES``
    * - 0x004
      - ``RESIDENT_COUNT``
      - [9:0]
@@ -302,6 +305,21 @@ are not written.
      - 0
      - [0] busy: a request or a record is in the slice. [1] core in reset.
        [8] range error (sticky). [9] refill index error (sticky).
+   * - 0x014
+     - ``RANGE_ERROR``
+     - [31:29], [24:16], [8:0], read only
+     - 0
+     - The invalid request that set ``STATUS`` bit 8: [8:0] its
+       ``req_first``, [24:16] its ``req_last``. [29] a later invalid request
+       was taken while bit 8 was set. [30] ``req_first`` was above
+       ``req_last``. [31] ``req_first`` was not above ``req_last``, so
+       ``req_last`` was at or above the smaller of ``RESIDENT_COUNT`` and
+       ``ENTRIES``. Reads 0 while ``STATUS`` bit 8 is 0.
+
+The ECO level in ``ID`` is 1 from release 1.2, which adds ``RANGE_ERROR``.
+Release 1.1 reads level 0 (0x4A50_0180 base, 0x4A50_1180 final), and there
+0x014 is not mapped and reads 0, so software can tell from ``ID`` whether the
+register exists.
 
 The error bits live in the core clock domain. A write of ``STATUS`` with a 1
 in bit 8 or 9 clears that bit in exactly one core cycle, the first core cycle
@@ -316,6 +334,53 @@ write in the same control cycle are both served, and a read of a register
 that is written in the same control cycle returns the old value. A register
 write that completes at the same core edge as the taking of a predict
 request is not seen by that request.
+
+Range error register
+~~~~~~~~~~~~~~~~~~~~
+
+``STATUS`` bit 8 says that a request failed but not which one. When the
+resident count shrinks between two block timesteps, software needs the
+failing range to send it again, and ``RANGE_ERROR`` keeps it. The register
+follows bit 8. An invalid request taken in cycle n while bit 8 is clear sets
+the bit at core edge n+1, and the register loads at the same edge, so the two
+never disagree. While bit 8 stays set, a later invalid request leaves the
+fields as they are and sets bit 29, which tells software that more than one
+range failed and the others must be found by a rescan. Exactly one of bits 30
+and 31 is set while bit 8 is 1. A request that has both faults sets bit 30.
+
+A write of ``STATUS`` that clears bit 8 clears ``RANGE_ERROR`` at the same
+core edge. An invalid request taken in the core cycle that ends with the
+control edge completing the write has its error in the clearing cycle. Bit 8
+then stays set, as described above, and the register takes the new request
+with bit 29 clear. ``rst_n`` clears the register at the same edge as the
+sticky bits, the second core edge that samples it low. ``ctrl_rst_n`` leaves
+it, as it leaves them. Note that ``ctrl_rst_n`` sets the resident count to 0,
+so every request after it fails until the count is written again, and the
+first of them is kept if bit 8 is clear.
+
+The fields are taken from the request sequencer's own registers in the cycle
+after the accepting edge, when they still hold the request: ``last_entry``
+holds ``req_last`` and ``next_entry`` holds ``req_first`` + 1 (modulo 512).
+Bit 30 is ``next_entry`` - 1 above ``last_entry``, and bit 31 is its inverse.
+The limit itself is not kept, since ``RESIDENT_COUNT`` may be written at the
+accepting edge. Such a write is not seen by the request, so a count read
+afterwards can allow a range that failed.
+
+The register lives in the core clock domain and is read through the AXI read
+path, as the sticky bits are. A read returns the value held in the core cycle
+that ends with the control edge at which its read address is taken. A load at
+that edge is not seen, and a load one core edge earlier is. Because control
+edges fall on every other core edge, whether a read in the loading control
+cycle sees the load depends on the phase. With control edges on the even
+core edges, bit 8 clear, and a read address taken at edge 4:
+
+- An invalid request taken in cycle 2 loads the register at edge 3, and the
+  read returns the new value.
+- An invalid request taken in cycle 3 loads the register at edge 4, and the
+  read returns 0. A read taken at edge 6 returns the new value.
+
+``STATUS`` is read by the same rule, so a read of bit 8 at edge 4 gives 1 in
+the first case and 0 in the second.
 
 Resets
 ------
@@ -333,13 +398,14 @@ can be asserted alone or together, in any cycle.
      - Keeps
    * - ``rst_n``
      - the request sequencer, the refill buffer, every record in flight (no
-       ``pred_valid`` follows for them), the sticky error bits
-     - the store contents, every control register
+       ``pred_valid`` follows for them), the sticky error bits,
+       ``RANGE_ERROR``
+     - the store contents, every other control register
    * - ``ctrl_rst_n``
-     - every control register to its reset value, any AXI transfer in
-       progress (no response follows for it)
-     - the store contents, the sticky error bits, requests already taken
-       (their records complete)
+     - every control register except ``RANGE_ERROR`` to its reset value, any
+       AXI transfer in progress (no response follows for it)
+     - the store contents, the sticky error bits, ``RANGE_ERROR``, requests
+       already taken (their records complete)
 
 ``req_ready`` and ``refill_ready`` fall at the first core edge that samples
 ``rst_n`` low, and a transfer on either port that completes at that edge is
@@ -385,6 +451,29 @@ Where requests meet
      - The request uses the old value.
    * - Sticky error and its clearing write in the same core cycle
      - The error wins and the bit stays set.
+   * - Invalid request taken at the control edge that completes a write
+       clearing ``STATUS`` bit 8
+     - Bit 8 stays set, and ``RANGE_ERROR`` holds the new request with bit
+       29 clear.
+   * - Invalid request while ``STATUS`` bit 8 is set
+     - ``RANGE_ERROR`` keeps its fields and sets bit 29. Two invalid requests
+       in successive cycles meet this way, since ``req_ready`` stays high
+       after an invalid request.
+   * - Invalid request and a ``RESIDENT_COUNT`` write at the accepting edge
+     - The request is checked against the old count. ``RANGE_ERROR`` has no
+       count field, so bit 31 can be set for a range that the new count
+       allows.
+   * - Read of 0x014 and a load of ``RANGE_ERROR``
+     - A read whose address is taken at the loading edge returns the value
+       before the load. One taken a core edge later returns the new value.
+   * - Read of 0x014 and ``rst_n``
+     - The register clears at the second core edge that samples ``rst_n``
+       low. A read whose address is taken after that edge returns 0 until a
+       new invalid request is taken. The AXI port keeps working.
+   * - Read of 0x014 and ``ctrl_rst_n``
+     - The register is kept. A read whose address is taken at the first
+       control edge that samples ``ctrl_rst_n`` low is discarded, and a read
+       after the AXI ready outputs rise returns the value held.
    * - Transfer in the cycle in which its reset is first sampled low
      - Discarded, as if the ready had been low.
    * - Predict request while the core is in reset

@@ -14,7 +14,7 @@ predicted jerk on pins that the base revision drives low.
 The ports, registers, handshakes, reset behaviour and the outcome of every
 meeting of requests are given in the interface document, "Interface of the
 JPP slice". This document gives the arithmetic, the pipeline, the clocking,
-the record store and the physical plan.
+the record store, the physical plan and the ECO of release 1.2.
 
 Normal operation
 ----------------
@@ -431,6 +431,16 @@ report, a review or a failing test. The macro clock gates of release 1.1
 JPP slice" (section Power) showed that the macros' clock power was most of a
 parked slice's power. They are the only change to ``rtl/`` since the freeze.
 
+The range error register of release 1.2 (``RANGE_ERROR``) lifts the freeze
+once more, for a need of the chip's software rather than a fault. ``STATUS``
+bit 8 says that a request failed, and when the resident count shrinks
+between block timesteps, software must know which request it was to send
+that range again. The change is one read-only register and the ECO level in
+``ID``. It is made as a patch (``eco/eco1.patch``) that make applies to a
+copy of the release tree under ``build/eco1``, so ``rtl/`` and release 1.1's
+layouts stay as they are, and make still rebuilds those layouts to the same
+DEF files. Its build and targets are given below, in section "ECO 1".
+
 The outline was fixed with the freeze: a die of 282.096 x 187.920 um (53,011 um²) and a core of 277.776 x 183.600 um at (2.16, 2.16),
 derived at 50% starting utilization from 11,460 um² of standard cells after
 the scan swap. The final revision is built in the same outline, pins, macro
@@ -492,3 +502,115 @@ in the functional mode).
      - 3 cycles
      - testbench figure ``cycles_per_record``
 
+ECO 1
+-----
+
+Release 1.2 is ECO level 1 (``ID[11:10]`` = 1, so ``ID`` reads 0x4A50_0580
+in the base revision and 0x4A50_1580 in the final one). It adds the register
+``RANGE_ERROR`` at 0x014, which keeps the first invalid request, as the
+interface document states in section "Range error register". Both revisions
+ship and their register maps must agree, so the change is made as a
+functional ECO on release 1.1's routed layouts of both revisions
+(``base_run17`` and ``final_run9``) rather than by a new layout run.
+
+make applies ``eco/eco1.patch`` to a copy of the tree under ``build/eco1``
+and synthesizes that copy with the release's settings. The ECO stage
+(``flow/eco1.tcl``) opens each revision's release 1.1 ``9_final`` database and
+takes from the new netlist only the cones that differ: the new registers, the
+fan-in of changed registers and outputs, the read select and the ``ID``
+constants, matched by register name. Gates that no longer drive anything are
+removed. New cells are legalized in free sites beside their drivers and
+loads with every other cell locked. Only the nets whose pins changed lose
+their wires and are routed again, and the result is finished with the same
+fill, checks and views as ``9_final``.
+
+The RTL adds 21 flops (the two 9-bit fields and bits 29 to 31), and about 110
+cells are expected in all, in the sequencer, the status unit and the control
+registers. Most of its choices follow from the release layout that it lands
+on:
+
+- The fields and both cause bits are formed in the cycle after the accepting
+  edge from the sequencer's own registers, ``next_entry`` and ``last_entry``,
+  and not from the request ports. The nets of ``req_first[8:0]`` and
+  ``req_last[8:0]`` start the worst setup path of the base revision
+  (``req_last[7]`` to a store address flop, +15.2 ps at SS), and a new load
+  on them would have them rerouted.
+- The new flops are on the ungated core clock, as the sticky bits are, and
+  each joins the nearest leaf whose gate ancestry is that of the sticky bits.
+  The register loads at a single edge, and an invalid request opens no
+  gate, so a flop on a control clock leaf or behind a datapath gate could
+  miss it. The tree gets no new buffer, so the load added to each leaf is
+  budgeted against the skew left under 80 ps, which is 22.6 ps in the base
+  revision and 27.3 ps in the final one.
+- The new flops are scan flops, stitched into the chain whose clock leaf is
+  nearest. There are still 16 chains with their ends at the frozen pins, and
+  a chain that gains an odd number of flops changes its polarity at
+  ``scan_out``.
+- The 32 ``axi_rdata`` flops are already in the release 1.1 netlists, so the
+  read select needs no new output flop. The cells that drove constant data
+  into the bits that read 0 in every register of release 1.1 are removed.
+- Timing and hold repair read sign-off's parasitics of the release layout
+  and keep every cell and net of the start layout, so they can only size the
+  new cells and insert buffers and hold cells on the new nets. Hold is looked
+  at only on the endpoints of the changed cones. A repair of the whole layout
+  pads endpoints that already meet hold and resizes cells of the start
+  layout, as the run in "ECO stage on the base layout" shows (260 buffers, 23
+  resized cells and 669 rerouted nets on a layout with nothing to fix).
+- A start net that the patch taps gets a single buffer beside its driver,
+  which drives the new loads, so that no path of the start layout slows down.
+
+Each ECO'd revision is signed off with ``signoff/jpp_slice_eco1.toml`` (name
+``jpp_slice_eco1-<revision>``). It has the limits and revision file of
+release 1.1, the patched copy's design and netlist, and a ``[frozen]`` table
+against that revision's release 1.1 ``9_final``: ports, pins, pin order,
+outline, the supply-only layers V7 to M9, the placement (only the named cells
+that the patch replaces may go) and the clock tree (the new flops listed as
+added sinks). ``make signoff`` runs four levels: both revisions and both
+ECO'd revisions. The patched testbench keeps every run of the released one,
+adds the run ``range_error``, and must fail on release 1.1's netlist.
+
+The ECO'd revisions have these targets. Power is taken at TT with the macros
+by their view, and its limits are those of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Target
+     - Limit
+     - Check
+   * - sign-off of ``jpp_slice_eco1-<revision>`` under release 1.1's limits,
+       both modes, every corner
+     - SIGNOFF PASS
+     - ``make signoff``
+   * - cells of the start layout moved or resized
+     - 0
+     - ECO stage, sign-off ``[frozen]``
+   * - nets rerouted (about 1% of the 98,386 nets of the base layout)
+     - 1,000
+     - ECO stage, sign-off ``[frozen]``
+   * - request port nets ``req_first[8:0]`` and ``req_last[8:0]``
+     - untouched
+     - ECO stage
+   * - skew over every core-clock sink (new flops and macro clock pins
+       included), every corner and mode
+     - 80 ps
+     - ``skew-check``
+   * - request to first predicted record
+     - 26 cycles
+     - testbench figure ``latency_cycles``
+   * - interval between records
+     - 3.0 cycles
+     - testbench figure ``cycles_per_record``
+   * - parked slice
+     - 6 mW
+     - ``make power-table``
+   * - full load
+     - 66 mW base, 72 mW final
+     - ``make power-table``
+   * - coverage of the patched copy
+     - 90%
+     - sign-off ``coverage``
+   * - mutants caught in the patched copy
+     - 85%
+     - sign-off ``mutants``

@@ -1,0 +1,129 @@
+# ECO 1 (RANGE_ERROR): the patched copy, its synthesis, and the ECO on release 1.1's layouts
+
+ECO1_DIR := build/eco1
+ECO1_TREE := $(ECO1_DIR)/tree
+ECO1_PATCH := eco/eco1.patch
+ECO1_TREE_DIRS := rtl tb tests designs constraints model tools flow signoff scripts
+ECO1_TREE_FILES = Makefile $(shell git ls-files $(ECO1_TREE_DIRS) 2>/dev/null || find $(ECO1_TREE_DIRS) -type f)
+ECO1_SYNTH := $(ECO1_TREE)/build/$(REVISION)/synth/jpp_slice.v
+ECO1_DESIGN := $(ECO1_DIR)/jpp_slice_eco1-$(REVISION).json
+ECO1_LAYOUT := $(ECO1_DIR)/$(REVISION)/layout
+ECO1_START := $(LAYOUT_BUILD)
+ECO1_PARASITICS := build/signoff/$(REVISION)/parasitics
+ECO1_SIGNOFF := build/signoff/eco1-$(REVISION)
+
+# The copy is made again whenever the tree's files or the patch change.
+$(ECO1_DIR)/tree.sha256: FORCE
+	$(call refresh_stamp,$@,$(ECO1_TREE_FILES) $(ECO1_PATCH),patch --version | head -1)
+
+$(ECO1_DIR)/tree.done: $(ECO1_DIR)/tree.sha256
+	rm -rf $(ECO1_TREE) $@
+	mkdir -p $(ECO1_TREE)
+	cp --parents $(ECO1_TREE_FILES) $(ECO1_TREE)
+	patch -d $(ECO1_TREE) -p1 --no-backup-if-mismatch < $(ECO1_PATCH)
+	touch $@
+
+eco1-tree: $(ECO1_DIR)/tree.done
+
+# synthesis of the copy, with the release's script and settings
+eco1-synth: $(ECO1_DIR)/tree.done
+	$(MAKE) -C $(ECO1_TREE) REVISION=$(REVISION) synth
+
+$(ECO1_SYNTH): eco1-synth
+
+# The copy's design file, with its paths from the project's root, for sign-off
+$(ECO1_DESIGN): $(ECO1_DIR)/tree.done scripts/eco_design.py
+	python3 scripts/eco_design.py --tree $(ECO1_TREE) \
+	  $(ECO1_TREE)/designs/jpp_slice-$(REVISION).json --output $@
+
+# The patch: cones of the new netlist that differ from the routed release
+# netlist, and the start cells that they leave without a load
+ECO1_LIBS := $(EQUIV_LIB_FILES)
+ECO1_CLOCK_BUFFERS := $(foreach vt,R L SL,$(foreach drive,4 8 12,BUFx$(drive)_ASAP7_75t_$(vt)))
+
+$(ECO1_LAYOUT)/patch.sha256: $(ECO1_SYNTH) FORCE
+	$(call refresh_stamp,$@,$(ECO1_START)/9_final.v $(ECO1_SYNTH) scripts/eco_patch.py scripts/netlist.py $(ECO1_LIBS),true)
+
+$(ECO1_LAYOUT)/patch.json: $(ECO1_LAYOUT)/patch.sha256
+	@mkdir -p $(@D)
+	python3 scripts/eco_patch.py --old $(ECO1_START)/9_final.v --new $(ECO1_SYNTH) \
+	  --liberty $(ECO1_LIBS) --hold scan_en=0 --ignore-port 'scan_out*' \
+	  --keep-net 'req_first*' --keep-net 'req_last*' $(addprefix --clock-buffer ,$(ECO1_CLOCK_BUFFERS)) \
+	  --output $@.new > $(@D)/patch.log 2>&1 || { cat $(@D)/patch.log; exit 1; }
+	cat $(@D)/patch.log
+	mv $@.new $@
+
+# The ECO opens the release's final database, which stands beside it as a copy.
+$(ECO1_LAYOUT)/9_final.odb: $(ECO1_START)/9_final.odb
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO1_LAYOUT)/stamps/eco.sha256: FORCE
+	@sum=$$(sha256sum < $(ECO1_START)/9_final.def | cut -d' ' -f1) && grep -q "\"$$sum\"" $(ECO1_PARASITICS)/../report.json \
+	  || { echo "eco1: $(ECO1_PARASITICS) is not sign-off's extraction of $(ECO1_START)/9_final.def"; exit 1; }
+	$(call refresh_stamp,$@,flow/eco.tcl flow/eco1.tcl $(LAYOUT_COMMON) $(ECO1_START)/9_final.odb \
+	  $(ECO1_START)/scan_chains.txt $(ECO1_LAYOUT)/patch.json $(ECO1_PARASITICS)/SS.spef $(ECO1_PARASITICS)/FF.spef,$(LAYOUT_VERSION))
+
+ECO1_ENV = $(LAYOUT_ENV) LAYOUT_DIR=$(abspath $(ECO1_LAYOUT)) \
+	LAYOUT_ACTIVITY=$(abspath $(LAYOUT_ACTIVITY)) LAYOUT_ACTIVITY_LOG=$(abspath $(LAYOUT_ACTIVITY_DIR)/workload.log) \
+	ECO_SCRIPT=$(abspath flow/eco1.tcl) ECO_PARASITICS=$(abspath $(ECO1_PARASITICS)) \
+	ECO_PATCH=$(abspath $(ECO1_LAYOUT)/patch.json) ECO_REVISION=$(REVISION) \
+	ECO_CHAINS_IN=$(abspath $(ECO1_START)/scan_chains.txt) ECO_CHAINS_OUT=$(abspath $(ECO1_LAYOUT)/scan_chains.txt) \
+	ECO_KEEP_PLACEMENT=1 ECO_KEEP_NETS="req_first* req_last*" ECO_NET_LIMIT=1000
+
+$(ECO1_LAYOUT)/10_eco_route.odb: $(ECO1_LAYOUT)/stamps/eco.sha256 $(ECO1_LAYOUT)/9_final.odb
+	$(ECO1_ENV) $(LAYOUT_RUN) $(ECO1_LAYOUT)/10_eco_route.log flow/eco.tcl
+
+$(ECO1_LAYOUT)/stamps/finish.sha256: FORCE
+	$(call refresh_stamp,$@,flow/finish.tcl $(LAYOUT_COMMON),$(LAYOUT_VERSION))
+
+$(ECO1_LAYOUT)/10_eco.odb: $(ECO1_LAYOUT)/10_eco_route.odb $(ECO1_LAYOUT)/stamps/finish.sha256
+	FINISH_STAGES="10_eco_route 10_eco" $(ECO1_ENV) $(LAYOUT_RUN) $(ECO1_LAYOUT)/10_eco.log flow/finish.tcl
+
+$(ECO1_LAYOUT)/10_eco.def $(ECO1_LAYOUT)/10_eco.v: $(ECO1_LAYOUT)/10_eco.odb
+
+$(ECO1_LAYOUT)/jpp_slice.gds: scripts/merge_gds.py $(ECO1_LAYOUT)/10_eco.def
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(ECO1_LAYOUT)/10_eco.def --platform $(PLATFORM_DIR) --output $@
+
+# the ECO'd layout with its new cells marked
+$(ECO1_LAYOUT)/images/10_eco.png: scripts/eco_image.tcl $(ECO1_LAYOUT)/10_eco.def $(ECO1_LAYOUT)/patch.json
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(@D)) LAYOUT_DEF=$(abspath $(ECO1_LAYOUT)/10_eco.def) \
+	  LAYOUT_IMAGE=$(abspath $@) PLATFORM_DIR=$(PLATFORM_DIR) ECO_PATCH=$(abspath $(ECO1_LAYOUT)/patch.json) \
+	  openroad -gui -no_splash -exit scripts/eco_image.tcl > $(@D)/10_eco.log 2>&1
+
+# The frozen table of the ECO'd revision lists the removed cells and the new
+# flops. It is written from the ECO's own record, and the committed copy must
+# match it.
+$(ECO1_LAYOUT)/frozen.toml: $(ECO1_LAYOUT)/10_eco.odb scripts/eco_frozen.py
+	python3 scripts/eco_frozen.py --revision $(REVISION) --patch $(ECO1_LAYOUT)/patch.json \
+	  --log $(ECO1_LAYOUT)/10_eco_route.log --output $@
+
+eco1-frozen-table: $(ECO1_LAYOUT)/frozen.toml
+	@diff -u signoff/eco1_$(REVISION).toml $< \
+	  || { echo "eco1: signoff/eco1_$(REVISION).toml differs from the ECO's record; copy $< over it"; exit 1; }
+
+eco1-layout: $(ECO1_LAYOUT)/10_eco.def $(ECO1_LAYOUT)/jpp_slice.gds $(ECO1_LAYOUT)/images/10_eco.png
+
+# own checks of the ECO'd layout, with the patched copy's RTL, netlist and testbench
+ECO1_CHECK_VARS = CHECK_LAYOUT=$(ECO1_LAYOUT) CHECK_NETLIST=$(ECO1_LAYOUT)/10_eco.v CHECK_DB=$(ECO1_LAYOUT)/10_eco.odb \
+	CHECK_CHAINS=$(ECO1_LAYOUT)/scan_chains.txt CHECK_SYNTH_NETLIST=$(ECO1_SYNTH) \
+	CHECK_RTL="$(addprefix $(ECO1_TREE)/,$(RTL_FILES))" CHECK_BENCH=$(ECO1_TREE)/tb/jpp_slice_tb.sv \
+	CHECKS_DIR=$(ECO1_DIR)/$(REVISION)/checks FROZEN_LAYOUT=$(ECO1_LAYOUT)/10_eco.def OWN_CHECKS_FROZEN=1
+
+eco1-own-checks:
+	$(MAKE) own-checks $(ECO1_CHECK_VARS)
+
+eco1-own-checks-negative:
+	$(MAKE) own-checks-negative $(ECO1_CHECK_VARS)
+
+eco1-signoff-revision:
+	$(MAKE) eco1-synth
+	$(MAKE) $(ECO1_DESIGN) eco1-layout
+	$(MAKE) eco1-frozen-table
+	@status=0; \
+	signoff run signoff/jpp_slice_eco1.toml -D revision=$(REVISION) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(ECO1_SIGNOFF) || status=1; \
+	$(MAKE) eco1-own-checks || status=1; \
+	exit $$status
+
+.PHONY: eco1-tree eco1-synth eco1-frozen-table eco1-layout eco1-own-checks eco1-own-checks-negative eco1-signoff-revision
