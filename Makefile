@@ -47,6 +47,8 @@ include signoff/checks.mk
 include flow/hold_classes.mk
 include flow/power.mk
 -include flow/handoff.mk
+include flow/eco1.mk
+-include eco/bench.mk
 -include tests/unit/unit.mk
 
 # A stage reruns when the content of its inputs changes. Its stamp holds their sha256
@@ -132,8 +134,9 @@ run-images: layout-images
 .PHONY: run-images
 
 # landing checks: model, vectors, unit benches, the testbench under sign-off,
-# the flow through placement, equivalence of the placed netlist and the early
-# sign-off of its constraints
+# the flow through placement, equivalence of the placed netlist, the early
+# sign-off of its constraints, and the patched testbench of ECO 1 on the
+# patched RTL of both revisions
 SIGNOFF_JOBS ?= 4
 CI_DIR := build/ci
 
@@ -145,16 +148,24 @@ ci:
 	signoff run signoff/jpp_slice.toml -D revision=final --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function-final
 	$(MAKE) sdc-check layout-place layout-check equiv-placed
 	signoff run signoff/jpp_slice.toml --early $(LAYOUT_BUILD)/6_place.def -j $(SIGNOFF_JOBS) --out $(CI_DIR)/early-base
-	@echo "ci: 7 passed, 0 failed"
+	$(MAKE) eco1-tree build/eco1/jpp_slice_eco1-base.json build/eco1/jpp_slice_eco1-final.json
+	signoff run signoff/jpp_slice_eco1.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function-eco1-base
+	signoff run signoff/jpp_slice_eco1.toml -D revision=final --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function-eco1-final
+	@echo "ci: 9 passed, 0 failed"
 
 .PHONY: ci
 
 # every result from the committed files to GDS and the hand-off views, then
-# the sign-off command and the project's own checks, for both revisions. The
-# base goes first, because the final revision is held to its outline and pins.
+# the sign-off command and the project's own checks, for both revisions and
+# then for both revisions after ECO 1. The base goes first, because the final
+# revision is held to its outline and pins, and the ECOs start from the
+# release layouts and their sign-off parasitics.
 signoff:
 	@status=0; for revision in base final; do \
 	  $(MAKE) REVISION=$$revision signoff-revision || status=1; \
+	done; \
+	for revision in base final; do \
+	  $(MAKE) REVISION=$$revision eco1-signoff-revision || status=1; \
 	done; exit $$status
 
 # SIGNOFF_ARGS=--release applies the release bars.
