@@ -69,7 +69,58 @@ Scripts
    * - ``timing_repair.tcl``
      - setup and hold repair with the route stage's margins
 
-A functional ECO would edit the netlist in its own script and may call the same repair
-afterwards. Nets that the script adds or changes have no sign-off parasitics in the ECO
-session, so its slack after the change is an estimate. ``finish.tcl`` times the result on
-its own extraction.
+A functional ECO edits the netlist in its own script. Nets that the script adds or changes
+have no sign-off parasitics in the ECO session, so its slack after the change is an
+estimate. ``finish.tcl`` times the result on its own extraction.
+
+ECO 1: the first invalid request
+--------------------------------
+
+ECO 1 adds the ``RANGE_ERROR`` register and the ECO level in ``ID`` to release 1.1's routed
+layouts of both revisions. The RTL, testbench and design file changes stand as one patch,
+``eco1.patch``. The release tree itself is left as it is, so ``make`` still builds release
+1.1's layouts from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make eco1-tree``
+     - ``build/eco1/tree``, a copy of the committed tree with ``eco1.patch`` applied
+   * - ``make eco1-synth``
+     - the copy's netlist, from the release's synthesis script and settings
+   * - ``make eco1-layout``
+     - ``build/eco1/<revision>/layout``: the patch (``patch.json`` and ``patch.tcl``), the
+       ECO stage on a copy of ``9_final.odb``, ``10_eco`` with fill and views, the GDS, the
+       new scan chain list and a picture with the new cells marked
+   * - ``make eco1-frozen-table``
+     - compares ``signoff/eco1_<revision>.toml`` with the one written from the ECO's log
+   * - ``make eco1-equiv``
+     - equivalence of ``10_eco.v`` with the patched RTL, in the copy
+   * - ``make eco1-handoff``, ``make eco1-own-checks``
+     - the hand-off views and the own checks of the ECO'd layout
+   * - ``make eco1-signoff-revision``
+     - all of the above, then sign-off with ``signoff/jpp_slice_eco1.toml``
+   * - ``make eco1-bench-release``
+     - runs the patched testbench on release 1.1's routed netlist, where it must fail
+
+``scripts/eco_patch.py`` computes the patch. It simulates the routed release netlist and the
+copy's netlist bit-parallel from the same random register, port and macro values (registers
+matched by name), and takes as changed every register input, macro input or output whose
+values differ, and every new register. Each changed cone of the new netlist is followed back
+until it meets a net with the same values in the release netlist, behind the port buffers,
+and only the gates in front of that point are copied. Release cells whose loads are all gone
+are swept. The script then simulates the patched release netlist against the new one from
+other random values and fails on any difference. This is a random check; the proof is the
+equivalence run of the routed result.
+
+``flow/eco1.tcl`` applies the patch inside the ECO stage. The new flops take the scan twin of
+their synthesized cell, join the nearest core clock leaf whose gate ancestry is that of the
+sticky bits (found by query, and checked again after the connection), and are budgeted per
+leaf against half of the skew that release 1.1 left under 80 ps. Each new flop goes into the
+scan chain of a flop on its leaf, right behind it, and the new chain list is written. Hold is
+looked at only on the endpoints that the patch made or rewired, and mended there with hold
+cells; no start cell is resized. The ECO stage then fails if a start cell moved or changed
+size, if a net of ``req_first`` or ``req_last`` was touched, or if more than 1,000 nets were
+rerouted.

@@ -178,6 +178,29 @@ puts [format "eco: %d cells added, %d removed, %d resized, %d moved (%d with new
 puts [format "eco: %d nets touched, %d of them still had wires, which were destroyed" \
   [dict size $touched] $destroyed]
 
+# An ECO that keeps the start placement moves and resizes no start cell, and
+# leaves the nets named in ECO_KEEP_NETS as they are.
+if {[info exists ::env(ECO_KEEP_PLACEMENT)] && [llength [concat $moved $resized]]} {
+  error "eco: [llength $moved] start cells moved and [llength $resized] resized"
+}
+if {[info exists ::env(ECO_KEEP_NETS)]} {
+  set kept_touched {}
+  foreach name [lsort [dict keys $touched]] {
+    foreach pattern $::env(ECO_KEEP_NETS) {
+      if {[string match $pattern $name]} {
+        lappend kept_touched $name
+      }
+    }
+  }
+  if {[llength $kept_touched]} {
+    error "eco: nets to keep were touched: $kept_touched"
+  }
+  puts "eco: no net of $::env(ECO_KEEP_NETS) touched"
+}
+set touched_file [open $layout_dir/eco_touched.txt w]
+puts $touched_file [join [lsort [dict keys $touched]] \n]
+close $touched_file
+
 global_route -end_incremental
 
 # Detailed routing
@@ -207,6 +230,16 @@ puts "eco: $rerouted nets rerouted ([dict size $touched] touched), $unrouted unr
 if {$violations > 0 || $unrouted > 0} {
   error "eco: $violations routing violations and $unrouted unrouted nets left"
 }
+if {[info exists ::env(ECO_NET_LIMIT)] && $rerouted > $::env(ECO_NET_LIMIT)} {
+  error "eco: $rerouted nets rerouted, more than $::env(ECO_NET_LIMIT)"
+}
+set rerouted_file [open $layout_dir/eco_rerouted.txt w]
+dict for {name wire} $wires_after {
+  if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne $wire} {
+    puts $rerouted_file $name
+  }
+}
+close $rerouted_file
 
 report_slvt_share eco
 save_stage 10_eco_route

@@ -3,7 +3,7 @@
 ECO1_DIR := build/eco1
 ECO1_TREE := $(ECO1_DIR)/tree
 ECO1_PATCH := eco/eco1.patch
-ECO1_TREE_DIRS := rtl tb tests designs constraints model tools flow signoff scripts
+ECO1_TREE_DIRS := rtl tb tests designs constraints model tools flow signoff scripts doc
 ECO1_TREE_FILES = Makefile $(shell git ls-files $(ECO1_TREE_DIRS) 2>/dev/null || find $(ECO1_TREE_DIRS) -type f)
 ECO1_SYNTH := $(ECO1_TREE)/build/$(REVISION)/synth/jpp_slice.v
 ECO1_DESIGN := $(ECO1_DIR)/jpp_slice_eco1-$(REVISION).json
@@ -58,7 +58,7 @@ $(ECO1_LAYOUT)/9_final.odb: $(ECO1_START)/9_final.odb
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(ECO1_LAYOUT)/stamps/eco.sha256: FORCE
+$(ECO1_LAYOUT)/stamps/eco.sha256: $(ECO1_LAYOUT)/patch.json FORCE
 	@sum=$$(sha256sum < $(ECO1_START)/9_final.def | cut -d' ' -f1) && grep -q "\"$$sum\"" $(ECO1_PARASITICS)/../report.json \
 	  || { echo "eco1: $(ECO1_PARASITICS) is not sign-off's extraction of $(ECO1_START)/9_final.def"; exit 1; }
 	$(call refresh_stamp,$@,flow/eco.tcl flow/eco1.tcl $(LAYOUT_COMMON) $(ECO1_START)/9_final.odb \
@@ -67,7 +67,7 @@ $(ECO1_LAYOUT)/stamps/eco.sha256: FORCE
 ECO1_ENV = $(LAYOUT_ENV) LAYOUT_DIR=$(abspath $(ECO1_LAYOUT)) \
 	LAYOUT_ACTIVITY=$(abspath $(LAYOUT_ACTIVITY)) LAYOUT_ACTIVITY_LOG=$(abspath $(LAYOUT_ACTIVITY_DIR)/workload.log) \
 	ECO_SCRIPT=$(abspath flow/eco1.tcl) ECO_PARASITICS=$(abspath $(ECO1_PARASITICS)) \
-	ECO_PATCH=$(abspath $(ECO1_LAYOUT)/patch.json) ECO_REVISION=$(REVISION) \
+	ECO_PATCH=$(abspath $(ECO1_LAYOUT)/patch.tcl) ECO_REVISION=$(REVISION) \
 	ECO_CHAINS_IN=$(abspath $(ECO1_START)/scan_chains.txt) ECO_CHAINS_OUT=$(abspath $(ECO1_LAYOUT)/scan_chains.txt) \
 	ECO_KEEP_PLACEMENT=1 ECO_KEEP_NETS="req_first* req_last*" ECO_NET_LIMIT=1000
 
@@ -89,7 +89,7 @@ $(ECO1_LAYOUT)/jpp_slice.gds: scripts/merge_gds.py $(ECO1_LAYOUT)/10_eco.def
 $(ECO1_LAYOUT)/images/10_eco.png: scripts/eco_image.tcl $(ECO1_LAYOUT)/10_eco.def $(ECO1_LAYOUT)/patch.json
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(@D)) LAYOUT_DEF=$(abspath $(ECO1_LAYOUT)/10_eco.def) \
-	  LAYOUT_IMAGE=$(abspath $@) PLATFORM_DIR=$(PLATFORM_DIR) ECO_PATCH=$(abspath $(ECO1_LAYOUT)/patch.json) \
+	  LAYOUT_IMAGE=$(abspath $@) PLATFORM_DIR=$(PLATFORM_DIR) ECO_PATCH=$(abspath $(ECO1_LAYOUT)/patch.tcl) \
 	  openroad -gui -no_splash -exit scripts/eco_image.tcl > $(@D)/10_eco.log 2>&1
 
 # The frozen table of the ECO'd revision lists the removed cells and the new
@@ -104,6 +104,17 @@ eco1-frozen-table: $(ECO1_LAYOUT)/frozen.toml
 	  || { echo "eco1: signoff/eco1_$(REVISION).toml differs from the ECO's record; copy $< over it"; exit 1; }
 
 eco1-layout: $(ECO1_LAYOUT)/10_eco.def $(ECO1_LAYOUT)/jpp_slice.gds $(ECO1_LAYOUT)/images/10_eco.png
+
+# equivalence of the ECO'd netlist with the patched RTL, in the copy
+ECO1_EQUIV_NETLIST ?= $(ECO1_LAYOUT)/10_eco.v
+
+eco1-equiv: $(ECO1_DIR)/tree.done
+	$(MAKE) -C $(ECO1_TREE) REVISION=$(REVISION) equiv-placed PLACED_NETLIST=$(realpath $(ECO1_EQUIV_NETLIST))
+
+# hand-off views of the ECO'd layout
+eco1-handoff:
+	$(MAKE) -j $(HANDOFF_JOBS) handoff HANDOFF_CPUS=$(HANDOFF_ALL_CPUS) HANDOFF_LAYOUT=$(ECO1_LAYOUT) \
+	  HANDOFF_STAGE=10_eco HANDOFF_DIR=$(ECO1_DIR)/$(REVISION)/handoff
 
 # own checks of the ECO'd layout, with the patched copy's RTL, netlist and testbench
 ECO1_CHECK_VARS = CHECK_LAYOUT=$(ECO1_LAYOUT) CHECK_NETLIST=$(ECO1_LAYOUT)/10_eco.v CHECK_DB=$(ECO1_LAYOUT)/10_eco.odb \
@@ -120,10 +131,10 @@ eco1-own-checks-negative:
 eco1-signoff-revision:
 	$(MAKE) eco1-synth
 	$(MAKE) $(ECO1_DESIGN) eco1-layout
-	$(MAKE) eco1-frozen-table
+	$(MAKE) eco1-frozen-table eco1-handoff
 	@status=0; \
 	signoff run signoff/jpp_slice_eco1.toml -D revision=$(REVISION) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(ECO1_SIGNOFF) || status=1; \
 	$(MAKE) eco1-own-checks || status=1; \
 	exit $$status
 
-.PHONY: eco1-tree eco1-synth eco1-frozen-table eco1-layout eco1-own-checks eco1-own-checks-negative eco1-signoff-revision
+.PHONY: eco1-equiv eco1-handoff eco1-tree eco1-synth eco1-frozen-table eco1-layout eco1-own-checks eco1-own-checks-negative eco1-signoff-revision

@@ -1,5 +1,4 @@
 # ECO 1: the changed cones of the new netlist (ECO_PATCH) into the routed release layout
-package require json
 
 # The new flops join leaves of the sticky bits' gate ancestry. Release 1.1
 # left 80 - 57.4 ps (base_run17) and 80 - 52.7 ps (final_run9) of skew, and a
@@ -12,11 +11,17 @@ set eco_wire_ff_per_um 0.25
 # delay of one hold cell step at FF, to size the first pad
 set eco_hold_cell_ps 12
 
+# The repair estimates the new wires from their places, and the routed final
+# revision came 28 ps under its estimate at the comparator of RANGE_ERROR bit
+# 31 with the route stage's margin of 10 ps.
+set eco_setup_margin_ps 40
+
+# buffer between a tapped start net and the new loads
+set eco_tap_buffer BUFx2_ASAP7_75t_R
+
 set block [ord::get_db_block]
 set db [ord::get_db]
-set patch_file [open $::env(ECO_PATCH)]
-set patch [json::json2dict [read $patch_file]]
-close $patch_file
+source $::env(ECO_PATCH)
 
 proc eco_net {name} {
   set net [$::block findNet $name]
@@ -39,10 +44,29 @@ proc eco_connect {inst pin net_name} {
   if {$iterm eq "NULL"} {
     error "eco1: [$inst getName] ([[$inst getMaster] getName]) has no pin $pin"
   }
-  if {[$iterm getNet] ne "NULL"} {
+  # Start cells and nets are kept from the repair. A connection lifts that
+  # for itself alone.
+  set net [eco_net $net_name]
+  set kept_net [$net isDoNotTouch]
+  set kept_inst [$inst isDoNotTouch]
+  set old_net [$iterm getNet]
+  set kept_old [expr {$old_net ne "NULL" && [$old_net isDoNotTouch]}]
+  $net setDoNotTouch 0
+  $inst setDoNotTouch 0
+  if {$old_net ne "NULL"} {
+    $old_net setDoNotTouch 0
     $iterm disconnect
+    $old_net setDoNotTouch $kept_old
   }
-  $iterm connect [eco_net $net_name]
+  $iterm connect $net
+  $net setDoNotTouch $kept_net
+  $inst setDoNotTouch $kept_inst
+}
+
+# Names read back from the database carry the escapes of the netlist reader;
+# the patch and the chain list use them plain.
+proc plain_name {inst} {
+  return [string map {\\ {}} [$inst getName]]
 }
 
 proc place_of {inst} {
@@ -85,7 +109,7 @@ proc gate_ancestry {net} {
 set sticky [eco_inst $eco_sticky_register]
 set sticky_leaf [[$sticky findITerm CLK] getNet]
 set sticky_gates [gate_ancestry $sticky_leaf]
-puts "eco1: sticky register [$sticky getName] on leaf [$sticky_leaf getName], gates {$sticky_gates}"
+puts "eco1: sticky register [plain_name $sticky] on leaf [$sticky_leaf getName], gates {$sticky_gates}"
 
 set leaves {}
 foreach net [$block getNets] {
@@ -131,6 +155,24 @@ foreach cell [dict get $patch removed] {
   odb::dbInst_destroy $inst
 }
 
+# Start cells and nets are kept from the repair below, and get their own
+# marks back at the end.
+set start_kept {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend start_kept $inst
+  }
+}
+set start_kept_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    lappend start_kept_nets [$net getName]
+  }
+}
+set_dont_touch [get_cells *]
+set_dont_touch [get_nets *]
+set start_cells [$block getInsts]
+
 # New cells
 set new_cells {}
 foreach cell [dict get $patch cells] {
@@ -159,7 +201,8 @@ foreach flop [dict get $patch flops] {
   if {![regexp {^DFFHQNx([123])_ASAP7_75t_(.*)$} $synthesized -> drive vt]} {
     error "eco1: [dict get $flop name] is a $synthesized, which has no scan twin"
   }
-  set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] [dict get $flop name]]
+  set name [string map {[ \\[ ] \\]} [dict get $flop name]]
+  set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
   dict for {pin net} [dict get $flop pins] {
     eco_connect $inst $pin $net
   }
@@ -167,10 +210,50 @@ foreach flop [dict get $patch flops] {
   lappend new_flops $inst
 }
 
+# Taps
+#
+# A start net that the patch taps gets one buffer input beside its driver,
+# and the buffer drives the new loads, so that no start path slows down.
+set taps 0
+foreach name [dict get $patch tapped] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco1: tapped net $name is not in the start layout"
+  }
+  set driver NULL
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[lsearch -exact $new_cells [$iterm getInst]] >= 0} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 0} {
+    continue
+  }
+  if {$driver eq "NULL"} {
+    error "eco1: tapped net $name has no driver"
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster $eco_tap_buffer] eco1_tap_$taps]
+  eco_connect $buffer A $name
+  foreach iterm $loads {
+    set pin [[$iterm getMTerm] getName]
+    eco_connect [$iterm getInst] $pin eco1_tap_net_$taps
+  }
+  eco_connect $buffer Y eco1_tap_net_$taps
+  lassign [place_of [$driver getInst]] x y
+  $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] [expr {$y - [[$buffer getMaster] getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  incr taps
+}
+puts "eco1: $taps tapped start nets buffered"
+
 # Nets that lost every pin
 foreach net [$block getNets] {
   if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 && [$net getSigType] ni {POWER GROUND}} {
     puts "eco1: net [$net getName] left without pins is removed"
+    $net setDoNotTouch 0
     odb::dbNet_destroy $net
   }
 }
@@ -222,6 +305,23 @@ foreach inst $new_cells {
   }
 }
 
+# The new cells are legalized before the clock leaves, chains and repairs
+# are chosen, so that these see the places that the cells will keep.
+proc legalize_new_cells {} {
+  set locked {}
+  foreach inst $::start_cells {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+legalize_new_cells
+
 # Clock leaves of the new flops
 #
 # Each new flop takes the nearest leaf of the sticky bits' ancestry whose
@@ -232,7 +332,7 @@ set pin_ff [dict get $patch flop_clock_pin_ff]
 set budget_ps [expr {[dict get $eco_skew_left_ps $::env(ECO_REVISION)] * $eco_leaf_budget_share}]
 set added_ff {}
 set leaf_of {}
-foreach flop [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $new_flops] {
+foreach flop [lsort -command {apply {{a b} {string compare [plain_name $a] [plain_name $b]}}} $new_flops] {
   lassign [place_of $flop] fx fy
   set ranked {}
   dict for {name leaf} $leaves {
@@ -255,10 +355,10 @@ foreach flop [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     }
   }
   if {$chosen eq ""} {
-    error "eco1: no leaf can take [$flop getName] inside $budget_ps ps"
+    error "eco1: no leaf can take [plain_name $flop] inside $budget_ps ps"
   }
   eco_connect $flop CLK $chosen
-  dict set leaf_of [$flop getName] $chosen
+  dict set leaf_of [plain_name $flop] $chosen
 }
 
 # The query that the clock stage's leaves stand for
@@ -309,7 +409,7 @@ foreach flop $new_flops {
   set best ""
   foreach iterm [$leaf getITerms] {
     set neighbour [$iterm getInst]
-    set name [$neighbour getName]
+    set name [plain_name $neighbour]
     if {$neighbour eq $flop || ![dict exists $chain_of $name]} {
       continue
     }
@@ -335,9 +435,9 @@ foreach flop $new_flops {
   eco_connect $flop SI $shift_in
   eco_connect $flop SE [[[[eco_inst $before] findITerm SE] getNet] getName]
   eco_connect $after SI [[[$flop findITerm QN] getNet] getName]
-  dict set chains $chain [linsert $names [expr {$index + 1}] [$flop getName]]
-  dict set chain_of [$flop getName] $chain
-  puts "eco1: [$flop getName] joins chain $chain between $before and [$after getName]"
+  dict set chains $chain [linsert $names [expr {$index + 1}] [plain_name $flop]]
+  dict set chain_of [plain_name $flop] $chain
+  puts "eco1: [plain_name $flop] joins chain $chain between $before and [plain_name $after]"
 }
 set chain_file [open $::env(ECO_CHAINS_OUT) w]
 puts $chain_file "# chain position instance; each flop shifts its inverted output (QN) into the next SI"
@@ -349,6 +449,26 @@ foreach chain [lsort -integer [dict keys $chains]] {
   }
 }
 close $chain_file
+
+# Setup on the changed cones
+#
+# Every start cell and net is kept from the repair, so it can only size the
+# new cells and buffer the new nets. Start nets keep sign-off's parasitics,
+# and the new ones are estimated from their places. The synthesis of the copy
+# met a relaxed clock, since the whole design misses at its estimate, so the
+# new cones can need the sizes that the layout's own repair gives the rest.
+set locked {}
+foreach inst $start_cells {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+repair_timing -setup -sequence size,buffer -skip_placing_again -setup_margin $eco_setup_margin_ps
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+legalize_new_cells
 
 # Hold on the changed cones
 #
@@ -381,13 +501,13 @@ with_hold_cells {
     foreach name $endpoints {
       set pin [endpoint_pin $name]
       set slack [get_property $pin slack_min]
-      if {$slack eq "INF" || $slack * 1e12 >= $hold_margin_ps} {
+      if {$slack eq "INF" || $slack >= $hold_margin_ps} {
         continue
       }
-      set need [expr {$hold_margin_ps - $slack * 1e12}]
+      set need [expr {$hold_margin_ps - $slack}]
       set cell [lindex $hold_cells [expr {min(3, int($need / $eco_hold_cell_ps))}]]
       insert_buffer -load_pins $pin -buffer_cell $cell -buffer_name eco1_hold_$pad -net_name eco1_hold_net_$pad
-      puts [format "eco1: %s hold %.1f ps, %s added" $name [expr {$slack * 1e12}] $cell]
+      puts [format "eco1: %s hold %.1f ps, %s added" $name [expr {$slack}] $cell]
       incr pad
       incr padded
     }
@@ -399,6 +519,23 @@ with_hold_cells {
 foreach name $endpoints {
   set pin [endpoint_pin $name]
   puts [format "eco1: %s setup %.1f ps, hold %.1f ps" $name \
-    [expr {[get_property $pin slack_max] * 1e12}] [expr {[get_property $pin slack_min] * 1e12}]]
+    [expr {[get_property $pin slack_max]}] [expr {[get_property $pin slack_min]}]]
 }
 puts "eco1: [llength $removed_cells] cells removed, [llength $new_cells] added, $pad hold cells"
+
+# the start marks again
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+foreach object $start_kept {
+  $object setDoNotTouch 1
+}
+foreach name $start_kept_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    $net setDoNotTouch 1
+  }
+}

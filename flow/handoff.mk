@@ -13,8 +13,9 @@ HANDOFF_TIMEOUT ?= 1800
 # given. A folder other than LAYOUT_BUILD has no rule here, so make then takes its
 # files as they are.
 HANDOFF_LAYOUT ?= $(LAYOUT_BUILD)
-HANDOFF_DB := $(HANDOFF_LAYOUT)/9_final.odb
-HANDOFF_DEF := $(HANDOFF_LAYOUT)/9_final.def
+HANDOFF_STAGE ?= 9_final
+HANDOFF_DB := $(HANDOFF_LAYOUT)/$(HANDOFF_STAGE).odb
+HANDOFF_DEF := $(HANDOFF_LAYOUT)/$(HANDOFF_STAGE).def
 HANDOFF_GDS := $(HANDOFF_LAYOUT)/jpp_slice.gds
 
 HANDOFF_DIR ?= $(BUILD)/handoff

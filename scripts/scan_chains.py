@@ -45,6 +45,59 @@ def read_chains(path, chain_count):
     return [chains[chain] for chain in range(chain_count)]
 
 
+BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_(R|L|SL)$")
+INVERTER = re.compile(r"^INV\w*_ASAP7_75t_(R|L|SL)$")
+
+
+def trace_chains(instances, count):
+    """Each chain's flops and their inversions, followed through the netlist from scan_in[i]
+    to scan_out[i]: (names, parity at each flop's SI, parity at scan_out)."""
+    loads = collections.defaultdict(list)
+    for master, name, pins in instances:
+        for pin, net in pins.items():
+            if net is not None and (pin == "SI" or (pin == "A" and (BUFFER.match(master) or INVERTER.match(master)))):
+                loads[net].append((master, name, pin, pins))
+
+    def next_steps(net, end, parity=0, depth=0):
+        """Shift inputs and the chain's end that the net reaches through buffers and inverters."""
+        found = []
+        if net == end:
+            found.append((None, None, parity))
+        if depth > 24:
+            return found
+        for master, name, pin, pins in loads.get(net, []):
+            if pin == "SI":
+                found.append((name, pins, parity))
+            elif pins.get("Y"):
+                found += next_steps(pins["Y"], end, parity ^ (1 if INVERTER.match(master) else 0), depth + 1)
+        return found
+
+    chains = []
+    for chain in range(count):
+        end = f"scan_out[{chain}]"
+        net = f"scan_in[{chain}]"
+        parity = 0
+        names, parities = [], []
+        while True:
+            steps = next_steps(net, end)
+            if len(steps) != 1:
+                fail(f"chain {chain}: net {net} leads to {len(steps)} shift inputs or ends")
+            name, pins, step_parity = steps[0]
+            parity ^= step_parity
+            if name is None:
+                break
+            if name in names or len(names) > len(instances):
+                fail(f"chain {chain}: {name} is reached twice")
+            names.append(name)
+            parities.append(parity)
+            parity ^= 1
+            net = pins.get("QN")
+            if net is None:
+                fail(f"chain {chain}: {name} has no QN")
+        chains.append((names, parities, parity))
+    return chains
+
+
 def reference(name):
     if SIMPLE_NAME.match(name):
         return f"dut.{name}.QN"
@@ -88,8 +141,21 @@ def main():
     if problems:
         fail(f"{len(problems)} problems in the chain list")
 
-    # Each flop shifts its inverted output, so after the edge of cycle t the
-    # flop at position k holds the input of cycle t - k inverted k + 1 times.
+    # The order and the inversions come from the netlist, followed from each
+    # scan_in through buffers, inverters and flops to its scan_out, and the
+    # chain list must give the same order.
+    traced = trace_chains(instances, args.count)
+    for chain, (names, _, _) in enumerate(traced):
+        if names != chains[chain]:
+            first = next((index for index, (a, b) in enumerate(zip(names, chains[chain])) if a != b),
+                         min(len(names), len(chains[chain])))
+            fail(f"chain {chain}: the netlist's order differs from the chain list at position {first} "
+                 f"({len(names)} flops traced, {len(chains[chain])} listed)")
+    inverters = sum(parity_out - (len(names) % 2) != 0 for names, _, parity_out in traced)
+    print(f"scan_chains: order and inversions traced in the netlist, {inverters} chains with inverting cells")
+
+    # After the edge of cycle t, the flop at position k holds the input of
+    # cycle t - k, inverted as often as the path to its SI inverts.
     lengths = [len(chain) for chain in chains]
     fill = max(lengths)
     cycles = 2 * fill + FLUSH_MARGIN
@@ -105,7 +171,7 @@ def main():
     ]
     values, known = [], []
     for chain, length in enumerate(lengths):
-        inversion = length % 2
+        inversion = traced[chain][2]
         out = [0] * cycles
         mask = [0] * cycles
         for cycle in range(length, cycles + 1):
@@ -126,7 +192,7 @@ def main():
         tasks.append(task)
         lines.append(f"task automatic {task}();")
         for chain, position, name in members[start:start + FLOPS_PER_TASK]:
-            expected = patterns[chain][fill - position - 1] ^ ((position + 1) % 2)
+            expected = patterns[chain][fill - position - 1] ^ traced[chain][1][position] ^ 1
             lines.append(f"  check_flop({chain}, {position}, {reference(name)}, 1'b{expected});")
         lines.append("endtask")
     lines.append("task automatic check_flops();")

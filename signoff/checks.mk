@@ -21,6 +21,7 @@ CHECK_NETLIST ?= $(CHECK_LAYOUT)/9_final.v
 CHECK_DB ?= $(CHECK_LAYOUT)/9_final.odb
 CHECK_CHAINS ?= $(CHECK_LAYOUT)/scan_chains.txt
 CHECK_RTL ?= $(RTL_FILES)
+CHECK_BENCH ?= tb/jpp_slice_tb.sv
 SRAM_MODEL := tb/models/fakeram7_64x256.sv
 MACRO_MASTER := fakeram7_64x256
 MACRO_COUNT := 18
@@ -131,11 +132,11 @@ POWER_SCOPE ?= jpp_slice_tb/dut
 idle-power-check: SHELL := /bin/bash
 idle-power-check: cell-models
 	@mkdir -p $(POWER_DIR)
-	@$(call need_files,idle-power-check,$(CHECK_NETLIST) $(CHECK_DB) tb/jpp_slice_tb.sv constraints/jpp_slice.func.sdc)
+	@$(call need_files,idle-power-check,$(CHECK_NETLIST) $(CHECK_DB) $(CHECK_BENCH) constraints/jpp_slice.func.sdc)
 	{ $(SIM_VERSION); $(ANALYSIS_VERSION); } > $(POWER_DIR)/version.txt
 	rm -f $(POWER_DIR)/workload.vcd $(POWER_DIR)/power_*.rpt
 	$(call simulate,$(POWER_DIR)/workload.log,jpp_slice_tb activity_dump,$(CHECK_NETLIST) $(SRAM_MODEL) $(CELL_MODELS) \
-	  tb/jpp_slice_tb.sv scripts/activity_dump.sv,+test=workload +seed=1 +activity_vcd=$(POWER_DIR)/workload.vcd)
+	  $(CHECK_BENCH) scripts/activity_dump.sv,+test=workload +seed=1 +activity_vcd=$(POWER_DIR)/workload.vcd)
 	@test "$$(cat $(POWER_DIR)/workload.log.status)" = 0 || { tail -20 $(POWER_DIR)/workload.log; \
 	  rm -f $(POWER_DIR)/workload.vcd; $(call fail_check,idle-power-check,the workload failed on the netlist); }
 	@grep '^FIGURE' $(POWER_DIR)/workload.log
@@ -169,8 +170,10 @@ frozen-design-check:
 	  --macro $(MACRO_MASTER) $(FROZEN_LAYOUT))
 
 # all of them, one line each
+# Every layout that must keep the base macros and grid gets the frozen-design
+# check: the final revision, and the ECO'd layouts of both revisions.
 OWN_CHECKS := reset-x-check scan-check skew-check idle-power-check vt-check
-ifeq ($(REVISION),final)
+ifneq ($(REVISION)$(OWN_CHECKS_FROZEN),base)
 OWN_CHECKS += frozen-design-check
 endif
 
@@ -218,7 +221,7 @@ own-checks-negative: cell-models
 	$(call expect_failure,slew_limit,skew-check,MACRO_SLEW_LIMIT_PS=20,^FAIL .*macro clock slew)
 	$(call expect_failure,wrong_scope,idle-power-check,POWER_SCOPE=jpp_slice_tb,power analysis failed)
 	$(call expect_failure,all_slvt,vt-check,CHECK_NETLIST=$(NEGATIVE_DIR)/inputs/all_slvt.v,^FAIL SLVT)
-ifeq ($(REVISION),final)
+ifneq ($(REVISION)$(OWN_CHECKS_FROZEN),base)
 	$(CHECK_PYTHON) scripts/break_frozen_design.py --macro $(MACRO_MASTER) --site-width $(SITE_WIDTH_DBU) \
 	  --output $(NEGATIVE_DIR)/inputs/moved_macro.def $(FROZEN_LAYOUT)
 	$(call expect_failure,moved_macro,frozen-design-check,FROZEN_LAYOUT=$(NEGATIVE_DIR)/inputs/moved_macro.def,^FAIL 2 differences)
