@@ -234,12 +234,26 @@ if {[info exists ::env(ECO_NET_LIMIT)] && $rerouted > $::env(ECO_NET_LIMIT)} {
   error "eco: $rerouted nets rerouted, more than $::env(ECO_NET_LIMIT)"
 }
 set rerouted_file [open $layout_dir/eco_rerouted.txt w]
+set kept_rerouted {}
 dict for {name wire} $wires_after {
   if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne $wire} {
     puts $rerouted_file $name
+    if {[info exists ::env(ECO_KEEP_NETS)]} {
+      foreach pattern $::env(ECO_KEEP_NETS) {
+        if {[string match $pattern $name]} {
+          lappend kept_rerouted $name
+        }
+      }
+    }
   }
 }
 close $rerouted_file
+if {[llength $kept_rerouted]} {
+  error "eco: nets to keep were rerouted: $kept_rerouted"
+}
+if {[info exists ::env(ECO_KEEP_NETS)]} {
+  puts "eco: no net of $::env(ECO_KEEP_NETS) rerouted"
+}
 
 report_slvt_share eco
 save_stage 10_eco_route

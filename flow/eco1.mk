@@ -86,10 +86,10 @@ $(ECO1_LAYOUT)/jpp_slice.gds: scripts/merge_gds.py $(ECO1_LAYOUT)/10_eco.def
 	$(PYTHON_EXE) scripts/merge_gds.py --def $(ECO1_LAYOUT)/10_eco.def --platform $(PLATFORM_DIR) --output $@
 
 # the ECO'd layout with its new cells marked
-$(ECO1_LAYOUT)/images/10_eco.png: scripts/eco_image.tcl $(ECO1_LAYOUT)/10_eco.def $(ECO1_LAYOUT)/patch.json
+$(ECO1_LAYOUT)/images/10_eco.png: scripts/eco_image.tcl $(ECO1_LAYOUT)/10_eco.def $(ECO1_LAYOUT)/10_eco_route.odb
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(@D)) LAYOUT_DEF=$(abspath $(ECO1_LAYOUT)/10_eco.def) \
-	  LAYOUT_IMAGE=$(abspath $@) PLATFORM_DIR=$(PLATFORM_DIR) ECO_PATCH=$(abspath $(ECO1_LAYOUT)/patch.tcl) \
+	  LAYOUT_IMAGE=$(abspath $@) PLATFORM_DIR=$(PLATFORM_DIR) ECO_LOG=$(abspath $(ECO1_LAYOUT)/10_eco_route.log) \
 	  openroad -gui -no_splash -exit scripts/eco_image.tcl > $(@D)/10_eco.log 2>&1
 
 # The frozen table of the ECO'd revision lists the removed cells and the new
@@ -138,3 +138,21 @@ eco1-signoff-revision:
 	exit $$status
 
 .PHONY: eco1-equiv eco1-handoff eco1-tree eco1-synth eco1-frozen-table eco1-layout eco1-own-checks eco1-own-checks-negative eco1-signoff-revision
+
+# slack of every endpoint before and after the ECO, both on sign-off's own parasitics
+ECO1_SLACK_DIR := $(ECO1_DIR)/$(REVISION)/slack
+ECO1_SLACK_ENV = FLOW_DIR=$(abspath flow) LAYOUT_HOOKS="$(abspath $(LAYOUT_HOOKS))" PLATFORM_DIR=$(PLATFORM_DIR) \
+	LAYOUT_SDC=$(abspath $(LAYOUT_SDC)) NETLIST=$(abspath $(LAYOUT_NETLIST))
+
+eco1-slack-change:
+	@mkdir -p $(ECO1_SLACK_DIR)
+	$(ECO1_SLACK_ENV) LAYOUT_DIR=$(abspath $(ECO1_START)) SLACK_STAGE=9_final \
+	  SLACK_PARASITICS=$(abspath $(ECO1_PARASITICS)) SLACK_OUTPUT=$(abspath $(ECO1_SLACK_DIR))/before.txt \
+	  $(LAYOUT_RUN) $(ECO1_SLACK_DIR)/before.log scripts/endpoint_slacks.tcl
+	$(ECO1_SLACK_ENV) LAYOUT_DIR=$(abspath $(ECO1_LAYOUT)) SLACK_STAGE=10_eco \
+	  SLACK_PARASITICS=$(abspath $(ECO1_SIGNOFF))/parasitics SLACK_OUTPUT=$(abspath $(ECO1_SLACK_DIR))/after.txt \
+	  $(LAYOUT_RUN) $(ECO1_SLACK_DIR)/after.log scripts/endpoint_slacks.tcl
+	python3 scripts/eco_slack_change.py --before $(ECO1_SLACK_DIR)/before.txt --after $(ECO1_SLACK_DIR)/after.txt \
+	  --patch $(ECO1_LAYOUT)/patch.json | tee $(ECO1_SLACK_DIR)/change.txt
+
+.PHONY: eco1-slack-change

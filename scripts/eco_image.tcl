@@ -10,7 +10,6 @@ read_def $::env(LAYOUT_DEF)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-source $::env(ECO_PATCH)
 
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
@@ -21,31 +20,59 @@ gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Shape Types/Routing/*" visible false
 gui::set_display_controls "Shape Types/Special Routing/*" visible false
 
-# macros in one colour, new cells and hold cells of the ECO in another, each with a ring
-set names {}
-foreach cell [dict get $patch cells] {
-  lappend names [dict get $cell name]
+# Macros in one colour, and every cell that the ECO stage added in another,
+# each with a ring, as its log lists them.
+set added {}
+set log [open $::env(ECO_LOG)]
+foreach line [split [read $log] \n] {
+  if {[regexp {^eco: added (\S+) } $line -> name]} {
+    dict set added [string map {\\ {}} $name] 1
+  }
 }
-foreach flop [dict get $patch flops] {
-  lappend names [dict get $flop name]
+close $log
+if {[dict size $added] == 0} {
+  error "eco image: $::env(ECO_LOG) lists no added cell"
 }
 set marked 0
+set xs {}
+set ys {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
     gui::highlight_inst [$inst getName] 7
     continue
   }
-  if {[$inst getName] in $names || [string match eco1_hold* [$inst getName]]} {
+  if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+    continue
+  }
+  if {![dict exists $added [string map {\\ {}} [$inst getName]]]} {
+    gui::highlight_inst [$inst getName] 5
+  }
+  if {[dict exists $added [string map {\\ {}} [$inst getName]]]} {
     gui::highlight_inst [$inst getName] 1
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     add_label -position [list $x $y] -anchor center -color yellow -size 14 "o"
+    lappend xs $x
+    lappend ys $y
     incr marked
   }
 }
-puts "eco image: $marked ECO cells marked"
-if {$marked == 0} {
-  error "eco image: no ECO cell found in $::env(LAYOUT_DEF)"
+puts "eco image: $marked of [dict size $added] added cells marked"
+if {$marked != [dict size $added]} {
+  error "eco image: [expr {[dict size $added] - $marked}] added cells are not in $::env(LAYOUT_DEF)"
 }
-save_image -resolution 0.2 $::env(LAYOUT_IMAGE)
+set die [$block getDieArea]
+set area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+save_image -area $area -width 960 $::env(LAYOUT_IMAGE)
+
+# the same around the densest part of the new cells: the middle half of them
+set xs [lsort -real $xs]
+set ys [lsort -real $ys]
+set low [expr {[llength $xs] / 4}]
+set high [expr {3 * [llength $xs] / 4}]
+set zoom [list [expr {max(0, [lindex $xs $low] - 15)}] [expr {max(0, [lindex $ys $low] - 15)}] \
+  [expr {[lindex $xs $high] + 15}] [expr {[lindex $ys $high] + 15}]]
+puts "eco image: zoom on $zoom um"
+save_image -area $zoom -width 960 [file rootname $::env(LAYOUT_IMAGE)]_zoom.png

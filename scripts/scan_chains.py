@@ -45,8 +45,8 @@ def read_chains(path, chain_count):
     return [chains[chain] for chain in range(chain_count)]
 
 
-BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_(R|L|SL)$")
-INVERTER = re.compile(r"^INV\w*_ASAP7_75t_(R|L|SL)$")
+BUFFER = re.compile(r"^(BUF|HB|CKBUF)\w*_ASAP7_75t_(R|L|SL)$")
+INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_(R|L|SL)$")
 
 
 def trace_chains(instances, count):
@@ -152,7 +152,7 @@ def main():
             fail(f"chain {chain}: the netlist's order differs from the chain list at position {first} "
                  f"({len(names)} flops traced, {len(chains[chain])} listed)")
     inverters = sum(parity_out - (len(names) % 2) != 0 for names, _, parity_out in traced)
-    print(f"scan_chains: order and inversions traced in the netlist, {inverters} chains with inverting cells")
+    print(f"scan_chains: order and inversions traced in the netlist, {inverters} chains whose inverters change the polarity")
 
     # After the edge of cycle t, the flop at position k holds the input of
     # cycle t - k, inverted as often as the path to its SI inverts.
