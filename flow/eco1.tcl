@@ -414,19 +414,24 @@ foreach flop $new_flops {
       continue
     }
     set names [dict get $chains [dict get $chain_of $name]]
-    if {[lsearch -exact $names $name] == [llength $names] - 1} {
+    set index [lsearch -exact $names $name]
+    if {$index == [llength $names] - 1} {
       continue
     }
+    # The flop's successor should be on the same leaf too, or the new flop's
+    # output would carry the shift path to wherever the chain goes next.
+    set successor [eco_inst [lindex $names [expr {$index + 1}]]]
+    set apart [expr {[[$successor findITerm CLK] getNet] ne $leaf}]
     lassign [place_of $neighbour] nx ny
     set distance [expr {abs($fx - $nx) + abs($fy - $ny)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $name]
+    if {$best eq "" || $apart < [lindex $best 0] || ($apart == [lindex $best 0] && $distance < [lindex $best 1])} {
+      set best [list $apart $distance $name]
     }
   }
   if {$best eq ""} {
     error "eco1: no chain flop on [$leaf getName] for [$flop getName]"
   }
-  set before [lindex $best 1]
+  set before [lindex $best 2]
   set chain [dict get $chain_of $before]
   set names [dict get $chains $chain]
   set index [lsearch -exact $names $before]

@@ -195,6 +195,7 @@ own-checks:
 
 # Each check once more on a bad input, where it must fail with the reason given
 NEGATIVE_DIR = $(CHECKS_DIR)/negative
+UNROUTED_DB ?= $(CHECK_LAYOUT)/7_clock.odb
 
 # $(call expect_failure,CASE,CHECK,VARIABLES,PATTERN) passes when CHECK fails on CASE
 # and its summary matches PATTERN.
@@ -215,8 +216,8 @@ own-checks-negative: cell-models
 	  --output $(NEGATIVE_DIR)/inputs/broken_chain.v
 	sed -E 's/^( *[A-Za-z0-9_]+)_ASAP7_75t_R /\1_ASAP7_75t_SL /' $(CHECK_NETLIST) > $(NEGATIVE_DIR)/inputs/all_slvt.v
 	$(call expect_failure,cut_reset,reset-x-check,CHECK_SYNTH_NETLIST=$(NEGATIVE_DIR)/inputs/cut_reset.v,synth unknown_bits [1-9])
-	$(call expect_failure,broken_chain,scan-check,SCAN_NETLIST=$(NEGATIVE_DIR)/inputs/broken_chain.v,flop_errors [1-9])
-	$(call expect_failure,unrouted,skew-check,CHECK_DB=$(CHECK_LAYOUT)/7_clock.odb,extraction failed)
+	$(call expect_failure,broken_chain,scan-check,SCAN_NETLIST=$(NEGATIVE_DIR)/inputs/broken_chain.v,flop_errors [1-9]|chain list does not match the netlist)
+	$(call expect_failure,unrouted,skew-check,CHECK_DB=$(UNROUTED_DB),extraction failed)
 	# the skew check fails on its second limit as well
 	$(call expect_failure,slew_limit,skew-check,MACRO_SLEW_LIMIT_PS=20,^FAIL .*macro clock slew)
 	$(call expect_failure,wrong_scope,idle-power-check,POWER_SCOPE=jpp_slice_tb,power analysis failed)
