@@ -148,7 +148,8 @@ ci:
 	signoff run signoff/jpp_slice.toml -D revision=final --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function-final
 	$(MAKE) sdc-check layout-place layout-check equiv-placed
 	signoff run signoff/jpp_slice.toml --early $(LAYOUT_BUILD)/6_place.def -j $(SIGNOFF_JOBS) --out $(CI_DIR)/early-base
-	$(MAKE) eco1-tree build/eco1/jpp_slice_eco1-base.json build/eco1/jpp_slice_eco1-final.json
+	$(MAKE) REVISION=base eco1-tree build/eco1/jpp_slice_eco1-base.json
+	$(MAKE) REVISION=final build/eco1/jpp_slice_eco1-final.json
 	signoff run signoff/jpp_slice_eco1.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function-eco1-base
 	signoff run signoff/jpp_slice_eco1.toml -D revision=final --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function-eco1-final
 	@echo "ci: 9 passed, 0 failed"

@@ -126,6 +126,9 @@ ECO1_CHECK_VARS = CHECK_LAYOUT=$(ECO1_LAYOUT) CHECK_NETLIST=$(ECO1_LAYOUT)/10_ec
 eco1-own-checks:
 	$(MAKE) own-checks $(ECO1_CHECK_VARS)
 
+eco1-power-table:
+	$(MAKE) power-table $(ECO1_CHECK_VARS)
+
 eco1-own-checks-negative:
 	$(MAKE) own-checks-negative $(ECO1_CHECK_VARS)
 
@@ -138,7 +141,7 @@ eco1-signoff-revision:
 	$(MAKE) eco1-own-checks || status=1; \
 	exit $$status
 
-.PHONY: eco1-equiv eco1-handoff eco1-tree eco1-synth eco1-frozen-table eco1-layout eco1-own-checks eco1-own-checks-negative eco1-signoff-revision
+.PHONY: eco1-power-table eco1-equiv eco1-handoff eco1-tree eco1-synth eco1-frozen-table eco1-layout eco1-own-checks eco1-own-checks-negative eco1-signoff-revision
 
 # slack of every endpoint before and after the ECO, both on sign-off's own parasitics
 ECO1_SLACK_DIR := $(ECO1_DIR)/$(REVISION)/slack

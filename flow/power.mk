@@ -13,13 +13,13 @@ POWER_PERIOD_NS := $(shell python3 -c 'import json, sys; print(json.load(open(sy
 power-table: SHELL := /bin/bash
 power-table: cell-models
 	@mkdir -p $(POWER_TABLE_DIR)
-	@$(call need_files,power-table,$(CHECK_NETLIST) $(CHECK_DB) tb/jpp_slice_tb.sv constraints/jpp_slice.func.sdc $(POWER_TABLE_LIMITS))
+	@$(call need_files,power-table,$(CHECK_NETLIST) $(CHECK_DB) $(CHECK_BENCH) constraints/jpp_slice.func.sdc $(POWER_TABLE_LIMITS))
 	@test -n "$(POWER_PERIOD_NS)" || $(call fail_check,power-table,no clock period in $(DESIGN_FILE))
 	{ $(SIM_VERSION); $(ANALYSIS_VERSION); } > $(POWER_TABLE_DIR)/version.txt
 	rm -rf $(POWER_TABLE_DIR)/workload.vcd $(POWER_TABLE_DIR)/power_table.* $(addprefix $(POWER_TABLE_DIR)/,$(POWER_TABLE_CORNERS))
 	$(call extract_parasitics,power-table,$(POWER_TABLE_DIR))
 	$(call simulate,$(POWER_TABLE_DIR)/workload.log,jpp_slice_tb activity_dump,$(CHECK_NETLIST) $(SRAM_MODEL) $(CELL_MODELS) \
-	  tb/jpp_slice_tb.sv scripts/activity_dump.sv,+test=workload +seed=1 +period_ns=$(POWER_PERIOD_NS) +activity_vcd=$(POWER_TABLE_DIR)/workload.vcd)
+	  $(CHECK_BENCH) scripts/activity_dump.sv,+test=workload +seed=1 +period_ns=$(POWER_PERIOD_NS) +activity_vcd=$(POWER_TABLE_DIR)/workload.vcd)
 	@test "$$(cat $(POWER_TABLE_DIR)/workload.log.status)" = 0 || { tail -20 $(POWER_TABLE_DIR)/workload.log; \
 	  rm -f $(POWER_TABLE_DIR)/workload.vcd; $(call fail_check,power-table,the workload failed on the netlist); }
 	@grep '^FIGURE' $(POWER_TABLE_DIR)/workload.log
@@ -35,7 +35,7 @@ power-table: cell-models
 	  grep -E '^(idle_power|power_table):' $(POWER_TABLE_DIR)/$$corner/power.log; \
 	done
 	rm -f $(POWER_TABLE_DIR)/workload.vcd
-	$(CHECK_PYTHON) scripts/power_table.py --revision $(REVISION) --layout $(CHECK_LAYOUT) \
+	$(CHECK_PYTHON) scripts/power_table.py --revision $(REVISION) --layout $(CHECK_LAYOUT) --stage $(basename $(notdir $(CHECK_DB))) \
 	  --bench-log $(POWER_TABLE_DIR)/workload.log --limits $(POWER_TABLE_LIMITS) --macro $(MACRO_MASTER) \
 	  --period-ns $(POWER_PERIOD_NS) --csv $(POWER_TABLE_DIR)/power_table.csv --rst $(POWER_TABLE_DIR)/power_table.rst \
 	  $(foreach corner,$(POWER_TABLE_CORNERS),$(corner)=$(POWER_TABLE_DIR)/$(corner)) \

@@ -161,8 +161,8 @@ def macro_allowance(limits, macro):
         fail(f"{limits} gives no [power] macro_mw.{macro}: {error}")
 
 
-def layout_digest(layout):
-    path = pathlib.Path(layout) / "9_final.odb"
+def layout_digest(layout, stage):
+    path = pathlib.Path(layout) / f"{stage}.odb"
     digest = hashlib.sha256()
     try:
         with open(path, "rb") as data:
@@ -298,6 +298,7 @@ def main():
                         help="only check the totals of a table written before")
     parser.add_argument("--revision")
     parser.add_argument("--layout", help="the layout folder, as given to make")
+    parser.add_argument("--stage", default="9_final", help="the layout's stage, whose database is named")
     parser.add_argument("--bench-log", type=pathlib.Path)
     parser.add_argument("--limits", help="TOML file with [power] macro_mw")
     parser.add_argument("--macro", help="the macro's master name")
@@ -337,7 +338,8 @@ def main():
 
     rows = build_rows(corners, sessions, windows, each_macro_mw)
     check_totals(rows, "the table")
-    origin = f"the layout {args.layout} (revision {args.revision}, 9_final.odb sha256 {layout_digest(args.layout)})"
+    origin = (f"the layout {args.layout} (revision {args.revision}, {args.stage}.odb sha256 "
+              f"{layout_digest(args.layout, args.stage)})")
     args.csv.parent.mkdir(parents=True, exist_ok=True)
     write_csv(args.csv, rows, origin)
     check_totals(read_csv(args.csv), args.csv)
