@@ -103,12 +103,19 @@ eco1-frozen-table: $(ECO1_LAYOUT)/frozen.toml
 	@diff -u signoff/eco1_$(REVISION).toml $< \
 	  || { echo "eco1: signoff/eco1_$(REVISION).toml differs from the ECO's record; copy $< over it"; exit 1; }
 
+# the pictures for runs/images, reduced as run-images does
+eco1-run-images: $(ECO1_LAYOUT)/images/10_eco.png
+	for image in 10_eco 10_eco_zoom; do \
+	  convert $(ECO1_LAYOUT)/images/$$image.png -resize 900x -colors 256 \
+	    PNG8:runs/images/$(REVISION)_$$(echo $$image | sed 's/10_eco/eco1/').png; \
+	done
+
 eco1-layout: $(ECO1_LAYOUT)/10_eco.def $(ECO1_LAYOUT)/jpp_slice.gds $(ECO1_LAYOUT)/images/10_eco.png
 
 # equivalence of the ECO'd netlist with the patched RTL, in the copy
 ECO1_EQUIV_NETLIST ?= $(ECO1_LAYOUT)/10_eco.v
 
-eco1-equiv: $(ECO1_DIR)/tree.done
+eco1-equiv: eco1-synth
 	$(MAKE) -C $(ECO1_TREE) REVISION=$(REVISION) equiv-placed PLACED_NETLIST=$(realpath $(ECO1_EQUIV_NETLIST))
 
 # hand-off views of the ECO'd layout
@@ -141,7 +148,7 @@ eco1-signoff-revision:
 	$(MAKE) eco1-own-checks || status=1; \
 	exit $$status
 
-.PHONY: eco1-power-table eco1-equiv eco1-handoff eco1-tree eco1-synth eco1-frozen-table eco1-layout eco1-own-checks eco1-own-checks-negative eco1-signoff-revision
+.PHONY: eco1-run-images eco1-power-table eco1-equiv eco1-handoff eco1-tree eco1-synth eco1-frozen-table eco1-layout eco1-own-checks eco1-own-checks-negative eco1-signoff-revision
 
 # slack of every endpoint before and after the ECO, both on sign-off's own parasitics
 ECO1_SLACK_DIR := $(ECO1_DIR)/$(REVISION)/slack

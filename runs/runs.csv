@@ -49,3 +49,7 @@ base_signoff_8,2026-12-26,3bf8ee9,sign-off,15.2,0,7.1,0,0,12454,28.3,"whole sign
 final_signoff_4,2026-12-26,3bf8ee9,sign-off,20.9,0,7.8,0,0,13852,30.7,"whole sign-off on final_run9 with --record: SIGNOFF PASS, 29 passed, frozen 8 of 8; IR 0.28%, port skew 22.6 ps, power_mw 98.5 (62.5 by the view)"
 release_4,2026-12-26,3bf8ee9,sign-off (both),15.2,0,7.1,0,0,12454,28.2,"make signoff SIGNOFF_ARGS=--release from a clean clone of d91ea6e, 81 minutes: routed DEFs identical to base_run17 and final_run9; SIGNOFF PASS for base (29 passed) and final (30 passed) with the record check; hand-off checks and own checks pass on both; final setup +20.9 ps, hold +7.8 ps"
 release_5,2026-12-26,65d08c6,sign-off (both),15.0,0,7.3,0,0,13232,24.7,"release 1.0 still builds: make signoff SIGNOFF_ARGS=--release from a clean clone of f166069 after release_4, 80 minutes: routed DEFs identical to base_run16 and final_run8; SIGNOFF PASS for base (29 passed) and final (30 passed) with its own record check; own checks pass"
+base_eco1_1,2026-12-26,1b8a12f,ECO (10_eco),13.0,0,7.2,0,0,12477,28.2,"ECO 1 on base_run17 (flow 1e86e24): 125 gates, 21 flops and 95 tap buffers added, 37 cells removed, 0 moved or resized; 368 nets touched, 422 rerouted; figures from the finish stage's extraction"
+final_eco1_1,2026-12-26,1b8a12f,ECO (10_eco),14.7,0,8.0,0,0,13875,30.6,"ECO 1 on final_run9 (flow 1e86e24): 121 gates, 21 flops and 98 tap buffers added, 34 cells removed, 0 moved or resized; 382 nets touched, 429 rerouted"
+final_eco1_signoff_1,2026-12-26,1b8a12f,sign-off,20.9,0,7.8,0,0,13875,30.6,"whole sign-off of jpp_slice_eco1-final on final_eco1_1 with --record: SIGNOFF PASS, 29 passed; frozen 11 of 11, 240 added, 34 removed, 0 moved or resized, 463 nets rerouted; power_mw 98.53; skew 52.9 ps (own check)"
+base_eco1_signoff_1,2026-12-26,1b8a12f,sign-off,14.3,0,7.1,0,0,12477,28.2,"whole sign-off of jpp_slice_eco1-base on base_eco1_1 with --record: SIGNOFF PASS, 29 passed; frozen 11 of 11, 241 added, 37 removed, 0 moved or resized, 459 nets rerouted; power_mw 92.36; skew 57.5 ps (own check)"

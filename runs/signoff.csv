@@ -37,3 +37,45 @@ jpp_slice-final,setup_slack_ns,0.020935
 jpp_slice-final,synth_cells,80717
 jpp_slice-final,timed_endpoints,65086
 jpp_slice-final,wire_length_um,1.0933e+06
+jpp_slice_eco1-base,bench_cycles,10210
+jpp_slice_eco1-base,bench_cycles_per_record,3
+jpp_slice_eco1-base,bench_idle_end_ns,9558.11
+jpp_slice_eco1-base,bench_idle_start_ns,7638.11
+jpp_slice_eco1-base,bench_latency_cycles,26
+jpp_slice_eco1-base,bench_load_end_ns,7630.14
+jpp_slice_eco1-base,bench_load_start_ns,1152.95
+jpp_slice_eco1-base,bench_range_error_loads,77
+jpp_slice_eco1-base,bench_range_error_reads,226
+jpp_slice_eco1-base,cell_area_um2,12476.9
+jpp_slice_eco1-base,core_area_um2,50999.7
+jpp_slice_eco1-base,die_area_um2,53011.5
+jpp_slice_eco1-base,excepted_endpoints,0
+jpp_slice_eco1-base,exceptions,3
+jpp_slice_eco1-base,hold_slack_ns,0.007104
+jpp_slice_eco1-base,period_ns,0.9375
+jpp_slice_eco1-base,power_mw,92.3566
+jpp_slice_eco1-base,setup_slack_ns,0.01429
+jpp_slice_eco1-base,synth_cells,72526
+jpp_slice_eco1-base,timed_endpoints,60856
+jpp_slice_eco1-base,wire_length_um,1.01874e+06
+jpp_slice_eco1-final,bench_cycles,10210
+jpp_slice_eco1-final,bench_cycles_per_record,3
+jpp_slice_eco1-final,bench_idle_end_ns,9558.11
+jpp_slice_eco1-final,bench_idle_start_ns,7638.11
+jpp_slice_eco1-final,bench_latency_cycles,26
+jpp_slice_eco1-final,bench_load_end_ns,7630.14
+jpp_slice_eco1-final,bench_load_start_ns,1152.95
+jpp_slice_eco1-final,bench_range_error_loads,77
+jpp_slice_eco1-final,bench_range_error_reads,226
+jpp_slice_eco1-final,cell_area_um2,13875.2
+jpp_slice_eco1-final,core_area_um2,50999.7
+jpp_slice_eco1-final,die_area_um2,53011.5
+jpp_slice_eco1-final,excepted_endpoints,0
+jpp_slice_eco1-final,exceptions,3
+jpp_slice_eco1-final,hold_slack_ns,0.007825
+jpp_slice_eco1-final,period_ns,0.9375
+jpp_slice_eco1-final,power_mw,98.5298
+jpp_slice_eco1-final,setup_slack_ns,0.020935
+jpp_slice_eco1-final,synth_cells,85527
+jpp_slice_eco1-final,timed_endpoints,65170
+jpp_slice_eco1-final,wire_length_um,1.09598e+06

@@ -19,6 +19,58 @@ the logic band along the south edge and the pin groups on the die edge.
 The full pictures of both revisions, with the M8 and M9 mesh, and their
 congestion and density maps are in [runs/images/](runs/images/).
 
+## Release 1.2
+
+This is release 1.2 of the block: ECO 1 on release 1.1's routed layouts of
+both revisions. It adds the read-only register `RANGE_ERROR` (0x014), which
+keeps the first invalid request for the chip's software, and the ECO level
+in `ID[11:10]` (0x4A50_0580 base, 0x4A50_1580 final), as the interface
+document states. The RTL, testbench and design file changes are one patch,
+[eco/eco1.patch](eco/eco1.patch), which make applies to a copy of the tree
+under `build/eco1`; the release tree's RTL, testbench and layouts stay as
+they are. The ECO stage takes the cones that differ from the copy's netlist
+into each revision's release 1.1 `9_final`, with every other cell in its
+place and size, and finishes the result as `10_eco` with the same fill,
+checks and views. [eco/README.rst](eco/README.rst) gives the method and
+[runs/eco1.rst](runs/eco1.rst) the record, with the pictures of both ECO'd
+layouts and their new cells marked.
+
+The figures below come from the ECO'd layouts `base_eco1_1` and
+`final_eco1_1` (flow of commit 1e86e24), judged by the whole sign-off runs
+`base_eco1_signoff_1` and `final_eco1_signoff_1` of
+`signoff/jpp_slice_eco1.toml`, recorded in [runs/signoff.csv](runs/signoff.csv),
+and by the own checks. `make signoff` now runs four levels: both revisions of
+release 1.1 and both ECO'd revisions.
+
+![Base layout after ECO 1, new cells in yellow](runs/images/base_eco1_zoom.png)
+
+The south-west corner of `base_eco1_1`: the standard cells in green, the
+first macro above, and every cell that the ECO added in yellow.
+
+| Target (both ECO'd revisions) | Required | Base | Final | Run |
+| --- | --- | --- | --- | --- |
+| Sign-off under release 1.1's limits, both modes, every corner | SIGNOFF PASS | PASS, 29 passed | PASS, 29 passed | sign-off `jpp_slice_eco1-<revision>` |
+| Setup at SS, hold at FF | ≥ 0 | +14.3 ps, +7.1 ps (release 1.1: +15.2, +7.1 ps) | +20.9 ps, +7.8 ps (release 1.1: the same) | sign-off `slack` |
+| Start cells moved or resized | 0 | 0, 0 | 0, 0 | sign-off `frozen`, ECO stage |
+| Nets rerouted | ≤ 1,000 | 459 | 463 | sign-off `frozen` (ECO stage: 422 and 429) |
+| Request port nets `req_first[8:0]`, `req_last[8:0]` | untouched | untouched, not rerouted | untouched, not rerouted | ECO stage |
+| Skew over every core sink, new flops and macro clock pins included | ≤ 80 ps | 57.5 ps (57.4 before) | 52.9 ps (52.7 before) | own `skew-check` |
+| Latency, throughput | 26 cycles, 3.0 | 26, 3.0 | 26, 3.0 | patched testbench |
+| Parked slice, TT, macros by their view (estimate) | ≤ 6 mW | 4.05 mW (4.01 before) | 3.95 mW (3.91 before) | `make eco1-power-table` |
+| Full load, TT, macros by their view (estimate) | ≤ 66 mW base, ≤ 72 mW final | 57.27 mW (57.23 before) | 63.55 mW (63.50 before) | `make eco1-power-table` |
+| Coverage, mutants of the patched copy | ≥ 90%, ≥ 85% | 100% and 99.5%; 28 of 30 | 100% and 99.5%; 28 of 30 | sign-off `coverage`, `mutants` |
+| Patched testbench on release 1.1's netlist | fails | fails (`ID` read) | fails (`ID` read) | `make eco1-bench-release` |
+
+The ECO added 241 cells to base (125 copied gates, 21 scan flops, 95 tap
+buffers) and removed 37; to final 240 and 34. The new flops join clock leaves
+of the sticky bits' ungated ancestry and the scan chains of their leaves (16
+chains, ends at the frozen pins). The hand-off views of the ECO'd layouts are
+written by `make eco1-handoff` into `build/eco1/<revision>/handoff/`, with the
+same files and checks as release 1.1's.
+
+Release 1.1 (commit d91ea6e) still builds from this tree: `make signoff`
+rebuilds its layouts first, and the ECO starts from them.
+
 ## Release 1.1
 
 This is release 1.1 of the block. It gates each macro clock by the macro's
@@ -81,7 +133,11 @@ analysis's load, the view plus 36 mW.
 
 ## What is closed, estimated and open
 
-Closed: both revisions are signed off. The whole sign-off runs gave
+Closed: both revisions and both ECO'd revisions are signed off. The ECO'd
+layouts keep every start cell in its place and size, their ports, pins, pin
+order, outline, supply-only layers and clock tree (the new flops aside), as
+their frozen tables check, and reroute 459 and 463 nets. The release 1.1
+sign-off runs gave
 SIGNOFF PASS, the final one with its ports, pins, pin order, outline and
 supply-only layers (V7 to M9) held to the base layout, and the own checks
 pass on both layouts, the final revision's macro placement and supply
@@ -93,13 +149,23 @@ chains in leaf order, shift simulated through every chain), the clock tree
 with the gated macros balanced among the registers, routing, the GDS, IR
 drop and the hand-off views are closed.
 
-Estimated: SRAM timing and power rest on the kit's typical-only macro view,
+Estimated: the ECO's patch is found by a random comparison of the two
+netlists, and the ECO'd netlists are proved only by sign-off's `equiv` and
+`rtl` checks; the ECO's skew budget per clock leaf is a Liberty estimate,
+checked by `skew-check` after routing.
+SRAM timing and power rest on the kit's typical-only macro view,
 so every path through a macro and every macro power figure is an estimate,
 and the GDS holds the macros as their LEF outlines only. The kit has one set
-of RC rules for every corner. Sign-off's extraction reads the gated macro
-clocks about 15 ps later at FF than the flow's own, and the flow allows for
-that with 16 ps of hold uncertainty at the macro clock pins; the base
-revision's signed-off hold slack is +7.1 ps with it.
+of RC rules for every corner. Sign-off's extraction reads some gated macro
+clocks later at FF than the flow's own, and the flow allows for that with
+16 ps of hold uncertainty at the macro clock pins; the base revision's
+signed-off hold slack is +7.1 ps with it. The gap is not in the gated nets:
+sign-off writes each straight wire piece as one resistor with its
+capacitance at the far end, and finds 7.8% less capacitance, so the gap
+follows each macro's long clock runs (-3.7 to +6.3 ps at FF in base, 11.2 ps
+of hold at the macro that binds), as
+[runs/extraction_gap.rst](runs/extraction_gap.rst) records; the guard stays
+as it is in this release.
 
 Open: DRC runs on the windows that the command draws, and leaves out the
 rules that the kit's stock blocks break too. GATE.S.1 is one of them: the
@@ -113,7 +179,32 @@ alone, give none, so their cause is not shown
 ([runs/recovery_1_1.rst](runs/recovery_1_1.rst)). Two mutants survive the
 sign-off benches, the store clock gate's enable stuck at 1 and the store
 gate fed the inverted clock; neither changes an output, and the gating
-bench of `make unit` catches both.
+bench of `make unit` catches both. The same two survive in the patched
+copy. Channel X of base overflows 395 gcells at the first global route (160
+in release 1.0), from the read path of the top third-0 macros, which moved
+into the band at the first global placement for a cause not isolated
+([runs/channel_x.rst](runs/channel_x.rst)); the vertical layers there are
+76 to 79% used on average, which later ECOs must allow for. The patched
+testbench fails on release 1.1's netlist at its first `ID` read, before its
+`RANGE_ERROR` checks, and the ECO's legalizer moved new cells up to 14.7 um
+from their first places, since the band is full by the control registers.
+
+## Changes in release 1.2
+
+- `RANGE_ERROR` and the ECO level in `ID`, as the patch `eco/eco1.patch` with
+  the patched testbench (run `range_error`), applied to a copy of the tree.
+- The ECO flow: `scripts/eco_patch.py` finds the changed cones by comparing
+  the routed release netlist with the copy's netlist; `flow/eco1.tcl` applies
+  them in the ECO stage, which now fails on a moved or resized start cell, a
+  touched or rerouted kept net, or more than 1,000 rerouted nets.
+- `scan-check` follows every chain through the netlist and takes its order
+  and inversions from it.
+- Sign-off configuration `signoff/jpp_slice_eco1.toml` with a frozen table
+  for each revision; own checks, power table and hand-off views for the
+  ECO'd layouts; CI runs the patched testbench on the patched RTL.
+- Records of the extraction gap at the gated macro clocks
+  ([runs/extraction_gap.rst](runs/extraction_gap.rst)) and of what added
+  channel X's overflow in base ([runs/channel_x.rst](runs/channel_x.rst)).
 
 ## Changes in release 1.1
 
@@ -162,7 +253,7 @@ itself uses OpenROAD's commands and KLayout for the GDS merge and pictures.
 
 | Command | What it does |
 | --- | --- |
-| `.ci/run` (runs `make ci`) | the landing checks: model self-tests, vector check, unit benches, the testbench under sign-off with coverage and mutants for both revisions, synthesis and layout through placement, the floorplan check, equivalence of the placed netlist, and the early sign-off of the constraints |
+| `.ci/run` (runs `make ci`) | the landing checks: model self-tests, vector check, unit benches, the testbench under sign-off with coverage and mutants for both revisions, synthesis and layout through placement, the floorplan check, equivalence of the placed netlist, the early sign-off of the constraints, and the patched testbench of ECO 1 on the patched RTL of both revisions |
 | `make synth` | synthesis (`build/<revision>/synth/`) |
 | `make layout-final layout-gds layout-images` | floorplan to routed, filled layout and GDS (`build/<revision>/layout/`) |
 | `make unit` | unit benches of the arithmetic against the model, and the clock gating bench |
@@ -171,7 +262,8 @@ itself uses OpenROAD's commands and KLayout for the GDS merge and pictures.
 | `make power-table` | idle and full-load power at SS, TT and FF for the chip's budget |
 | `make hold-classes` | the routed layout's hold buffers by the class of endpoint that they serve, with each class's hold need |
 | `make layout-eco ECO_SCRIPT=eco/timing_repair.tcl` | an ECO on the signed-off final database, timed with sign-off's parasitics ([eco/README.rst](eco/README.rst)) |
-| `make signoff` | both revisions from a clean checkout to GDS and hand-off views, then `signoff` and the own checks on each; `SIGNOFF_ARGS=--release` applies the release bars |
+| `make eco1-signoff-revision` | ECO 1 on the revision's release 1.1 layout: the patched copy, its synthesis, the ECO stage, `10_eco` with GDS, picture and hand-off views, then `signoff` and the own checks ([eco/README.rst](eco/README.rst) lists the steps) |
+| `make signoff` | both revisions from a clean checkout to GDS and hand-off views, then `signoff` and the own checks on each, then the same for both ECO'd revisions; `SIGNOFF_ARGS=--release` applies the release bars |
 
 `REVISION=final` selects the final revision. Outputs go to `build/`, which
 a checkout may link to a cache folder. The outline is fixed in
