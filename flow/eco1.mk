@@ -130,13 +130,13 @@ ECO1_CHECK_VARS = CHECK_LAYOUT=$(ECO1_LAYOUT) CHECK_NETLIST=$(ECO1_LAYOUT)/10_ec
 	CHECKS_DIR=$(ECO1_DIR)/$(REVISION)/checks FROZEN_LAYOUT=$(ECO1_LAYOUT)/10_eco.def OWN_CHECKS_FROZEN=1 \
 	UNROUTED_DB=$(ECO1_START)/7_clock.odb
 
-eco1-own-checks:
+eco1-own-checks: eco1-synth
 	$(MAKE) own-checks $(ECO1_CHECK_VARS)
 
-eco1-power-table:
+eco1-power-table: eco1-synth
 	$(MAKE) power-table $(ECO1_CHECK_VARS)
 
-eco1-own-checks-negative:
+eco1-own-checks-negative: eco1-synth
 	$(MAKE) own-checks-negative $(ECO1_CHECK_VARS)
 
 eco1-signoff-revision:
@@ -155,15 +155,46 @@ ECO1_SLACK_DIR := $(ECO1_DIR)/$(REVISION)/slack
 ECO1_SLACK_ENV = FLOW_DIR=$(abspath flow) LAYOUT_HOOKS="$(abspath $(LAYOUT_HOOKS))" PLATFORM_DIR=$(PLATFORM_DIR) \
 	LAYOUT_SDC=$(abspath $(LAYOUT_SDC)) NETLIST=$(abspath $(LAYOUT_NETLIST))
 
+ECO1_LEAVES = $(shell sed -n 's/^eco1: leaf \([^ ]*\) .*/\1/p' $(ECO1_LAYOUT)/10_eco_route.log)
+
 eco1-slack-change:
 	@mkdir -p $(ECO1_SLACK_DIR)
-	$(ECO1_SLACK_ENV) LAYOUT_DIR=$(abspath $(ECO1_START)) SLACK_STAGE=9_final \
+	@test -n "$(ECO1_LEAVES)" || { echo "eco1-slack-change: no leaf in $(ECO1_LAYOUT)/10_eco_route.log"; exit 1; }
+	$(ECO1_SLACK_ENV) LAYOUT_DIR=$(abspath $(ECO1_START)) SLACK_STAGE=9_final SLACK_LEAVES="$(ECO1_LEAVES)" \
 	  SLACK_PARASITICS=$(abspath $(ECO1_PARASITICS)) SLACK_OUTPUT=$(abspath $(ECO1_SLACK_DIR))/before.txt \
 	  $(LAYOUT_RUN) $(ECO1_SLACK_DIR)/before.log scripts/endpoint_slacks.tcl
-	$(ECO1_SLACK_ENV) LAYOUT_DIR=$(abspath $(ECO1_LAYOUT)) SLACK_STAGE=10_eco \
+	$(ECO1_SLACK_ENV) LAYOUT_DIR=$(abspath $(ECO1_LAYOUT)) SLACK_STAGE=10_eco SLACK_LEAVES="$(ECO1_LEAVES)" \
 	  SLACK_PARASITICS=$(abspath $(ECO1_SIGNOFF))/parasitics SLACK_OUTPUT=$(abspath $(ECO1_SLACK_DIR))/after.txt \
 	  $(LAYOUT_RUN) $(ECO1_SLACK_DIR)/after.log scripts/endpoint_slacks.tcl
 	python3 scripts/eco_slack_change.py --before $(ECO1_SLACK_DIR)/before.txt --after $(ECO1_SLACK_DIR)/after.txt \
 	  --patch $(ECO1_LAYOUT)/patch.json | tee $(ECO1_SLACK_DIR)/change.txt
+	paste $(ECO1_SLACK_DIR)/before.txt.leaves $(ECO1_SLACK_DIR)/after.txt.leaves | tee $(ECO1_SLACK_DIR)/leaves.txt
 
 .PHONY: eco1-slack-change
+
+# The ECO stage's own limits once more on a bad input: a kept net that the
+# patch must touch, and a net limit that the patch must exceed. Each run must
+# end with the stage's own error.
+ECO1_NEGATIVE_DIR = $(ECO1_DIR)/$(REVISION)/negative_stage
+
+# $(call eco1_stage_failure,CASE,VARIABLES,PATTERN)
+define eco1_stage_failure
+rm -rf $(ECO1_NEGATIVE_DIR)/$(1) && mkdir -p $(ECO1_NEGATIVE_DIR)/$(1)
+cp $(ECO1_LAYOUT)/9_final.odb $(ECO1_LAYOUT)/patch.tcl $(ECO1_NEGATIVE_DIR)/$(1)/
+if $(ECO1_ENV) LAYOUT_DIR=$(abspath $(ECO1_NEGATIVE_DIR)/$(1)) ECO_PATCH=$(abspath $(ECO1_NEGATIVE_DIR)/$(1))/patch.tcl \
+	ECO_CHAINS_OUT=$(abspath $(ECO1_NEGATIVE_DIR)/$(1))/scan_chains.txt $(2) \
+	$(LAYOUT_RUN) $(ECO1_NEGATIVE_DIR)/$(1)/10_eco_route.log flow/eco.tcl > /dev/null 2>&1; then \
+  echo "FAIL $(1): the ECO stage passed" | tee -a $(ECO1_NEGATIVE_DIR)/results.txt; \
+elif grep -qE '$(3)' $(ECO1_NEGATIVE_DIR)/$(1)/10_eco_route.log; then \
+  echo "PASS $(1): $$(grep -m1 -oE '$(3).*' $(ECO1_NEGATIVE_DIR)/$(1)/10_eco_route.log | cut -c1-160)" | tee -a $(ECO1_NEGATIVE_DIR)/results.txt; \
+else echo "FAIL $(1): the stage failed otherwise: $$(grep -m1 -E '^Error' $(ECO1_NEGATIVE_DIR)/$(1)/10_eco_route.log)" \
+  | tee -a $(ECO1_NEGATIVE_DIR)/results.txt; fi
+endef
+
+eco1-stage-negative: $(ECO1_LAYOUT)/patch.json $(ECO1_LAYOUT)/9_final.odb
+	@mkdir -p $(ECO1_NEGATIVE_DIR); rm -f $(ECO1_NEGATIVE_DIR)/results.txt
+	@$(call eco1_stage_failure,kept_net,ECO_KEEP_NETS="req_first* req_last* eco1_tap_net_0",eco: nets to keep were touched)
+	@$(call eco1_stage_failure,net_limit,ECO_NET_LIMIT=100,eco: [0-9]+ nets rerouted. more than 100$$)
+	@! grep -q '^FAIL' $(ECO1_NEGATIVE_DIR)/results.txt
+
+.PHONY: eco1-stage-negative

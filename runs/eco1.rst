@@ -215,7 +215,66 @@ and checked every new flop's ancestry again by query after the connection.
      - 2, 1, 3, 3, 2, 4, 5, 1
      - 2.17, 0.90, 2.59, 3.16, 1.94, 6.37, 6.09, 1.25 fF (up to 10.5 ps)
 
-``skew-check`` over every sink of the core clock, the new flops and the 18
+The clock arrival at SS on each leaf's sinks, before and after, on sign-off's
+own parasitics of each layout (``make eco1-slack-change``, mean of the leaf's
+sinks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Leaf
+     - Sinks before, after
+     - Mean arrival before, after
+     - Moved (estimate)
+   * - base
+     - ``clknet_leaf_15_clk``
+     - 5, 12
+     - 441.4, 450.4 ps
+     - +9.0 ps (10.6)
+   * - base
+     - ``clknet_leaf_21_clk``
+     - 6, 10
+     - 441.6, 447.9 ps
+     - +6.3 ps (6.3)
+   * - base
+     - ``clknet_leaf_24_clk``
+     - 6, 9
+     - 442.7, 449.1 ps
+     - +6.4 ps (5.0)
+   * - base
+     - ``clknet_leaf_22_clk``
+     - 5, 8
+     - 441.2, 446.7 ps
+     - +5.5 ps (5.1)
+   * - base
+     - ``_16_``, ``_26_``, ``_25_``
+     - 5, 7; 6, 7; 5, 6
+     - 441.5, 445.3; 442.3, 446.1; 440.8, 444.0 ps
+     - +3.8, +3.8, +3.2 ps (2.8, 1.6, 1.9)
+   * - final
+     - ``clknet_leaf_30_clk``
+     - 14, 18
+     - 503.1, 513.1 ps
+     - +10.0 ps (10.5)
+   * - final
+     - ``clknet_leaf_31_clk``
+     - 14, 19
+     - 503.0, 511.2 ps
+     - +8.2 ps (10.1)
+   * - final
+     - ``_27_``, ``_28_``, ``_23_``
+     - 14, 17; 13, 16; 15, 17
+     - 502.1, 508.3; 502.7, 507.4; 504.1, 508.7 ps
+     - +6.2, +4.7, +4.6 ps (4.3, 5.2, 3.6)
+   * - final
+     - ``_25_``, ``_29_``, ``_32_``
+     - 15, 16; 12, 14; 12, 13
+     - 502.9, 507.1; 501.8, 505.9; 501.9, 505.6 ps
+     - +4.2, +4.1, +3.7 ps (1.5, 3.2, 2.1)
+
+The leaves sit in the middle of the core clock's spread, so each moved within
+its budget without setting a new earliest or latest sink. ``skew-check`` over every sink of the core clock, the new flops and the 18
 macro clock pins included: 57.5 ps in base and 52.9 ps in final at SS
 (57.4 and 52.7 ps before); the macro clock slew is unchanged (77.9 and 77.8
 ps).
@@ -327,6 +386,24 @@ revision. The earlier runs failed or missed, and each miss mended the script:
 - The new scan trace stopped on release 1.1's own final netlist, whose chain
   9 passes a pair of ``CKINVDCx20`` cells; it now follows clock inverters and
   buffers too.
+
+Checks of the checks
+--------------------
+
+- ``make eco1-own-checks-negative`` (base): every own check failed on its bad
+  input with the reason expected, 7 of 7 (a cut reset, a broken chain, which
+  the scan trace now catches before the shift simulation, an unrouted
+  database, a slew limit of 20 ps, a wrong power scope, an all-SLVT netlist
+  and a macro moved by one site).
+- ``make eco1-stage-negative`` (base): the ECO stage failed with its own
+  error when ``eco1_tap_net_0`` was named as a net to keep (``eco: nets to
+  keep were touched``) and when the net limit was 100 (``eco: 422 nets
+  rerouted, more than 100``). The stage's check on moved start cells was
+  seen failing in an earlier run (78 cells moved by the repair).
+- ``make eco1-bench-release`` fails when pointed at the ECO'd netlists, whose
+  ``range_error`` run passes from an all-X start on both revisions.
+- ``make eco1-equiv``: the equivalence checker proved both ECO'd netlists
+  equal to the patched RTL (``EQUIVALENT``, scan held at 0).
 
 Not checked or open
 -------------------

@@ -24,3 +24,31 @@ foreach port [all_outputs] {
 }
 close $out
 puts "endpoint slacks: [llength $pins] pins and [llength [all_outputs]] outputs"
+
+# clock arrival at SS on the sinks of the named leaves: earliest, mean, latest
+if {[info exists ::env(SLACK_LEAVES)]} {
+  set block [ord::get_db_block]
+  set out [open $::env(SLACK_OUTPUT).leaves w]
+  puts $out "# leaf sinks earliest_ps mean_ps latest_ps"
+  foreach name $::env(SLACK_LEAVES) {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "endpoint slacks: no leaf $name"
+    }
+    set arrivals {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+        lappend arrivals [get_property $pin arrival_max_rise]
+      }
+    }
+    set arrivals [lsort -real $arrivals]
+    set sum 0.0
+    foreach arrival $arrivals {
+      set sum [expr {$sum + $arrival}]
+    }
+    puts $out [format "%s %d %.1f %.1f %.1f" $name [llength $arrivals] [lindex $arrivals 0] \
+      [expr {$sum / [llength $arrivals]}] [lindex $arrivals end]]
+  }
+  close $out
+}
