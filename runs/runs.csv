@@ -53,3 +53,4 @@ base_eco1_1,2026-12-26,1b8a12f,ECO (10_eco),13.0,0,7.2,0,0,12477,28.2,"ECO 1 on 
 final_eco1_1,2026-12-26,1b8a12f,ECO (10_eco),14.7,0,8.0,0,0,13875,30.6,"ECO 1 on final_run9 (flow 1e86e24): 121 gates, 21 flops and 98 tap buffers added, 34 cells removed, 0 moved or resized; 382 nets touched, 429 rerouted"
 final_eco1_signoff_1,2026-12-26,1b8a12f,sign-off,20.9,0,7.8,0,0,13875,30.6,"whole sign-off of jpp_slice_eco1-final on final_eco1_1 with --record: SIGNOFF PASS, 29 passed; frozen 11 of 11, 240 added, 34 removed, 0 moved or resized, 463 nets rerouted; power_mw 98.53; skew 52.9 ps (own check)"
 base_eco1_signoff_1,2026-12-26,1b8a12f,sign-off,14.3,0,7.1,0,0,12477,28.2,"whole sign-off of jpp_slice_eco1-base on base_eco1_1 with --record: SIGNOFF PASS, 29 passed; frozen 11 of 11, 241 added, 37 removed, 0 moved or resized, 459 nets rerouted; power_mw 92.36; skew 57.5 ps (own check)"
+release_6,2026-12-26,1b8a12f,sign-off (four levels),14.3,0,7.1,0,0,12477,28.2,"make signoff SIGNOFF_ARGS=--release from a clean clone of 1ee9ced, 124 minutes: routed DEFs identical to base_run17, final_run9, base_eco1_1 and final_eco1_1; SIGNOFF PASS for base (28 passed), final (29), eco1-base (29) and eco1-final (29) with the record check; hand-off checks and own checks pass on all four; a clone of d91ea6e rebuilt both release 1.1 layouts beside it to the same DEFs"

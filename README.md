@@ -68,8 +68,21 @@ chains, ends at the frozen pins). The hand-off views of the ECO'd layouts are
 written by `make eco1-handoff` into `build/eco1/<revision>/handoff/`, with the
 same files and checks as release 1.1's.
 
-Release 1.1 (commit d91ea6e) still builds from this tree: `make signoff`
-rebuilds its layouts first, and the ECO starts from them.
+The release run `release_6` ([runs/release_6.rst](runs/release_6.rst)) is
+`make signoff SIGNOFF_ARGS=--release` on a clean clone of commit 1ee9ced
+(124 minutes): it rebuilt release 1.1's layouts and both ECO'd layouts to the
+same routed DEF files as the runs above, wrote and checked the hand-off
+views of all four, and gave SIGNOFF PASS under the release bars for all four
+levels with every recorded figure matched, and the own checks passed on
+each. Later commits add records, the per-leaf arrivals of `make
+eco1-slack-change`, and the negative runs of the ECO stage (`make
+eco1-stage-negative`); they change no layout.
+
+Release 1.1 (commit d91ea6e) still builds: its own clean checkout rebuilt
+both layouts beside `release_6` to the same DEF files (`68e05854...`,
+`b6a898a8...`); its sign-off was last run from its own checkout in
+`release_4`. The release 1.2 tree rebuilds the same layouts, and the ECO
+starts from them.
 
 ## Release 1.1
 
