@@ -104,6 +104,14 @@ layouts of both revisions. The RTL, testbench and design file changes stand as o
      - all of the above, then sign-off with ``signoff/jpp_slice_eco1.toml``
    * - ``make eco1-bench-release``
      - runs the patched testbench on release 1.1's routed netlist, where it must fail
+   * - ``make eco1-slack-change``
+     - every endpoint's slack and each new flop leaf's clock arrival, before and after, on
+       sign-off's own parasitics of each layout
+   * - ``make eco1-stage-negative``
+     - the ECO stage once with a touched net named as kept and once with a net limit of
+       100, each of which must end with the stage's own error
+   * - ``make eco1-power-table``, ``make eco1-own-checks-negative``
+     - the power table of the ECO'd layout, and its own checks on bad inputs
 
 ``scripts/eco_patch.py`` computes the patch. It simulates the routed release netlist and the
 copy's netlist bit-parallel from the same random register, port and macro values (registers
