@@ -3,7 +3,7 @@
 Every operation takes the exact result of its inputs and rounds it once, to
 nearest with ties to even, into a floating value with a mantissa of the width
 the hardware carries at that point. We keep values as integers scaled by a
-power of two, so no Python float ever enters the datapath. The helpers are
+power of two, so no Python float ever enters the datapath. These functions are
 importable on their own to make unit-level vectors for the adders and
 multipliers.
 """
