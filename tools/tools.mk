@@ -27,3 +27,4 @@ LIB_FILES="$(EQUIV_LIB_FILES)" EQCHECK_THREADS=$(EQUIV_THREADS) EQCHECK_BUDGET_S
 	tools/eqcheck/run.sh $(1) $(2) $(3) $(RTL_FILES) > $(1).log 2>&1 \
 	|| { grep -v 'search is at work' $(1).log | tail -20; exit 1; }
 endef
+include tools/remap.mk
