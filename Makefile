@@ -48,7 +48,10 @@ include flow/hold_classes.mk
 include flow/power.mk
 -include flow/handoff.mk
 include flow/eco1.mk
+-include flow/spare.mk
 -include eco/bench.mk
+-include eco/eco2.mk
+-include flow/eco2.mk
 -include tests/unit/unit.mk
 
 # A stage reruns when the content of its inputs changes. Its stamp holds their sha256
@@ -152,7 +155,9 @@ ci:
 	$(MAKE) REVISION=final build/eco1/jpp_slice_eco1-final.json
 	signoff run signoff/jpp_slice_eco1.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function-eco1-base
 	signoff run signoff/jpp_slice_eco1.toml -D revision=final --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function-eco1-final
-	@echo "ci: 9 passed, 0 failed"
+	$(MAKE) REVISION=base eco2-bench
+	$(MAKE) REVISION=final eco2-bench
+	@echo "ci: 11 passed, 0 failed"
 
 .PHONY: ci
 

@@ -277,9 +277,9 @@ are not written.
    * - 0x000
      - ``ID``
      - [31:0], read only
-     - 0x4A50_0580 (base), 0x4A50_1580 (final)
+     - 0x4A50_0980 (base), 0x4A50_1980 (final)
      - [31:16] 0x4A50, [15:12] revision (0 base, 1 final), [11:10] ECO level
-       (1), [9:0] ``ENTRIES``
+       (2), [9:0] ``ENTRIES``
    * - 0x004
      - ``RESIDENT_COUNT``
      - [9:0]
@@ -293,12 +293,15 @@ are not written.
      - TB, signed: the time LSB is ``2^TB`` time units.
    * - 0x00C
      - ``GATE_ENABLE``
-     - [4:0]
-     - 0x1F
-     - One bit for each datapath clock gate: [0] store capture, [1] refill
-       data, [2] step unit, [3] Taylor lane, [4] output assembler. 1 lets the
-       gate follow its functional enable, 0 keeps that clock running. No bit
-       can stop a clock that has work, and none reaches the control clock.
+     - [5:0]
+     - 0x3F
+     - [4:0] one bit for each datapath clock gate: [0] store capture, [1]
+       refill data, [2] step unit, [3] Taylor lane, [4] output assembler. 1
+       lets the gate follow its functional enable, 0 keeps that clock
+       running. [5] the 18 macro clock gates: 1 lets each follow its macro's
+       accesses, 0 keeps all 18 macro clocks running. No bit can stop a
+       clock that has work, and none reaches the control clock. Bit 5 keeps
+       its value through either reset alone (see "Macro clock gating").
    * - 0x010
      - ``STATUS``
      - [9:8] write 1 to clear, [1:0] read only
@@ -316,10 +319,11 @@ are not written.
        ``req_last`` was at or above the smaller of ``RESIDENT_COUNT`` and
        ``ENTRIES``. Reads 0 while ``STATUS`` bit 8 is 0.
 
-The ECO level in ``ID`` is 1 from release 1.2, which adds ``RANGE_ERROR``.
-Release 1.1 reads level 0 (0x4A50_0180 base, 0x4A50_1180 final), and there
-0x014 is not mapped and reads 0, so software can tell from ``ID`` whether the
-register exists.
+The ECO level in ``ID`` is 2. Level 1 (0x4A50_0580 base, 0x4A50_1580 final)
+has ``RANGE_ERROR`` but not ``GATE_ENABLE`` bit 5, which there reads 0 and
+ignores writes. Level 0 (0x4A50_0180 base, 0x4A50_1180 final) has neither,
+and 0x014 is not mapped and reads 0. Software can tell from ``ID`` which of
+them exist.
 
 The error bits live in the core clock domain. A write of ``STATUS`` with a 1
 in bit 8 or 9 clears that bit in exactly one core cycle, the first core cycle
@@ -382,6 +386,44 @@ core edges, bit 8 clear, and a read address taken at edge 4:
 ``STATUS`` is read by the same rule, so a read of bit 8 at edge 4 gives 1 in
 the first case and 0 in the second.
 
+Macro clock gating
+~~~~~~~~~~~~~~~~~~
+
+Each of the 18 store macros has a clock gate of its own, which passes the
+core clock only in the cycles in which the macro is read or written.
+``GATE_ENABLE`` bit 5 controls these gates together. At 1, its value after
+power-up, every gate follows its macro's accesses. At 0, every gate is held
+open through its test enable, so all 18 macro clocks run in every core cycle
+and the store takes the clock power of an ungated store (about 52 mW at TT,
+see the specification, section "Clocks, clock gating and resets"). The chip
+enables follow the accesses either way, so every record, the latency of 26
+cycles and the interval of three cycles are the same for both values.
+``scan_en`` opens the gates in shift whatever bit 5 holds.
+
+Bit 5 is written like bits [4:0], by a write of 0x00C with ``axi_wstrb[0]``
+set, and it reaches the macro clock gates at the first core edge after the
+control edge that completes the write. A macro clock edge at or before that
+control edge still follows the old value.
+
+Bit 5 keeps its value through ``rst_n`` alone and through ``ctrl_rst_n``
+alone, however long either is held. It returns to 1 only at a control edge
+that finds both resets active as the slice registers them. That is a control
+edge E for which ``ctrl_rst_n`` was sampled low at the control edge before E
+and ``rst_n`` was sampled low at the core edge before E. Power-up with both
+resets held low together for their minimum length meets this. With control
+edges on the even core edges and each reset held low for four core cycles:
+
+- ``rst_n`` is sampled low at core edges 5 to 8 and ``ctrl_rst_n`` at control
+  edges 6 and 8. Edge 8 finds ``ctrl_rst_n`` low at edge 6 and ``rst_n`` low
+  at edge 7, so bit 5 is set at edge 8. Edge 10 finds ``rst_n`` high at edge
+  9, so edge 8 is the only one.
+- ``rst_n`` is sampled low at core edges 3 to 6 and ``ctrl_rst_n`` at control
+  edges 6 and 8. Edge 8 finds ``rst_n`` high at edge 7, and no other control
+  edge finds both low, so bit 5 keeps its value although both resets are
+  sampled low at edge 6.
+- Both resets are sampled low from edge 6 on. Bit 5 is set at edge 8 and at
+  every later control edge until one of them is released.
+
 Resets
 ------
 
@@ -400,12 +442,15 @@ can be asserted alone or together, in any cycle.
      - the request sequencer, the refill buffer, every record in flight (no
        ``pred_valid`` follows for them), the sticky error bits,
        ``RANGE_ERROR``
-     - the store contents, every other control register
+     - the store contents, every other control register, ``GATE_ENABLE``
+       bit 5
    * - ``ctrl_rst_n``
-     - every control register except ``RANGE_ERROR`` to its reset value, any
-       AXI transfer in progress (no response follows for it)
-     - the store contents, the sticky error bits, ``RANGE_ERROR``, requests
-       already taken (their records complete)
+     - every control register except ``RANGE_ERROR`` and ``GATE_ENABLE`` bit
+       5 to its reset value, any AXI transfer in progress (no response
+       follows for it)
+     - the store contents, the sticky error bits, ``RANGE_ERROR``,
+       ``GATE_ENABLE`` bit 5, requests already taken (their records
+       complete)
 
 ``req_ready`` and ``refill_ready`` fall at the first core edge that samples
 ``rst_n`` low, and a transfer on either port that completes at that edge is
@@ -423,6 +468,9 @@ request is answered with a range error until the host writes the count
 again. The AXI ready outputs can rise at the second control edge that
 samples ``ctrl_rst_n`` high. While ``rst_n`` is low, the AXI port works, and
 ``STATUS`` bit 1 reads 1.
+
+The two resets together set ``GATE_ENABLE`` bit 5 to 1 at the control edge
+that finds both of them active, as described under "Macro clock gating".
 
 Where requests meet
 -------------------
@@ -480,3 +528,23 @@ Where requests meet
      - Not taken: ``req_ready`` is low.
    * - Gate enable written while records are streaming
      - No effect on the records. Only the power changes.
+   * - ``GATE_ENABLE`` bit 5 cleared or set while a macro access is under
+       way
+     - The access completes as usual. The gates take the new value at the
+       core edge after the control edge that completes the write, and the
+       chip enables still follow the accesses, so no read or refill write
+       changes.
+   * - ``rst_n`` alone, or ``ctrl_rst_n`` alone, while bit 5 is 0
+     - Bit 5 stays 0, and the macro clocks run on through the reset.
+       ``ctrl_rst_n`` sets bits [4:0] to 1, so ``GATE_ENABLE`` then reads
+       0x1F.
+   * - ``rst_n`` and ``ctrl_rst_n`` overlapping
+     - Bit 5 is set at each control edge that finds both registered resets
+       active, and at no other. Resets whose low samples overlap at the
+       ports without such an edge leave it as it is.
+   * - Write of bit 5 and the first control edge that samples ``ctrl_rst_n``
+       low
+     - A write completed at that edge sets bit 5, which the reset then keeps,
+       while bits [4:0] return to 1. A write whose address or data handshake
+       falls on that edge is discarded, and bit 5 keeps its old value. No
+       write completes while the registered control reset is active.

@@ -313,7 +313,8 @@ def endpoints(design, cells):
         info = cells[master]
         if info["sequential"]:
             key = register_key(name)
-            for pin in ("D", "ENA"):
+            # A clock gate's test enable is an endpoint too.
+            for pin in ("D", "ENA", "SE") if "GCLK" in info["pins"] else ("D", "ENA"):
                 if pins.get(pin) is not None or pin in pins:
                     points[("register", key, pin)] = (name, pin, pins.get(pin))
         elif Simulation.is_macro(info):
@@ -433,6 +434,12 @@ def main():
     parser.add_argument("--clock-buffer", action="append", default=[],
                         help="masters that drive clock leaves, for the skew budget")
     parser.add_argument("--flop-master", default="SDFHx1_ASAP7_75t_R", help="master of the new flops in the layout")
+    parser.add_argument("--unused", action="append", default=[],
+                        help="start cells that the comparison leaves out (pattern), such as unused spare cells")
+    parser.add_argument("--complements", action="store_true",
+                        help="take a start net of the complementary value through a new inverter")
+    parser.add_argument("--tap-held", action="store_true",
+                        help="new cells may read a held port, which the layout takes from its buffer tree")
     parser.add_argument("--prefix", default="eco1_")
     parser.add_argument("--width", type=int, default=32768)
     parser.add_argument("--seed", type=int, default=1)
@@ -441,6 +448,11 @@ def main():
 
     cells = liberty_cells(args.liberty)
     old = Design(args.old, cells)
+    if args.unused:
+        kept = [(master, name, pins) for name, (master, pins) in old.instances.items()
+                if not any(fnmatch.fnmatchcase(name, pattern) for pattern in args.unused)]
+        print(f"eco_patch: {len(old.instances) - len(kept)} unused start cells left out")
+        old = Design(args.old, cells, kept, (old.inputs, old.outputs))
     new = Design(args.new, cells)
     width = args.width
     mask = (1 << width) - 1
@@ -526,6 +538,12 @@ def main():
         if value is not None and value in by_value and value not in (0, mask):
             mapped[net] = by_value[value]
             return mapped[net]
+        if args.complements and value is not None and (mask ^ value) in by_value and value not in (0, mask):
+            mapped[net] = patch_name(net)
+            inverter = patch_name(net) + "_inverse"
+            added[inverter] = {"name": inverter, "master": "INVx1_ASAP7_75t_R",
+                               "pins": {"A": by_value[mask ^ value], "Y": mapped[net]}}
+            return mapped[net]
         if driver is None:
             if net in old.inputs:
                 mapped[net] = net
@@ -607,7 +625,11 @@ def main():
 
     tapped = sorted({net for net in mapped.values() if net in old.drivers or net in old.inputs})
     changed_nets = tapped + [item["from"] for item in rewired if item["from"]]
-    kept = [net for net in changed_nets if net in input_ports
+    # A pin may leave an input port's net, but a new load goes behind its buffer.
+    # A held port (scan_en) may be tapped where the layout takes one of its
+    # buffered nets instead (--tap-held).
+    kept = [net for net in changed_nets if (net in input_ports and net in tapped
+                                            and not (args.tap_held and net in hold))
             or any(fnmatch.fnmatchcase(net, pattern) for pattern in args.keep_net)]
     if kept:
         fail(f"the patch would change kept nets: {kept}")
