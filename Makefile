@@ -162,16 +162,42 @@ ci:
 .PHONY: ci
 
 # every result from the committed files to GDS and the hand-off views, then
-# the sign-off command and the project's own checks, for both revisions and
-# then for both revisions after ECO 1. The base goes first, because the final
-# revision is held to its outline and pins, and the ECOs start from the
-# release layouts and their sign-off parasitics.
+# the sign-off command and the project's own checks, level by level: both
+# revisions, both after ECO 1, both spare layouts and both after ECO 2. The
+# order matters, because the final revision is held to the base outline and
+# pins, ECO 1 starts from the release layouts and their sign-off parasitics,
+# and each later level from the one before. The routed DEF files of 9_final,
+# 10_eco and 11_spare are then checked against their records.
+# SIGNOFF_LEVELS selects fewer levels for a working run.
+SIGNOFF_LEVELS ?= base final eco1-base eco1-final spare-base spare-final eco2-base eco2-final
+
 signoff:
-	@status=0; for revision in base final; do \
-	  $(MAKE) REVISION=$$revision signoff-revision || status=1; \
+	@status=0; for level in $(SIGNOFF_LEVELS); do \
+	  case $$level in \
+	    base|final) $(MAKE) REVISION=$$level signoff-revision || status=1;; \
+	    eco1-base|eco1-final) $(MAKE) REVISION=$${level#eco1-} eco1-signoff-revision || status=1;; \
+	    spare-base|spare-final) $(MAKE) REVISION=$${level#spare-} spare-signoff-revision || status=1;; \
+	    eco2-base|eco2-final) $(MAKE) REVISION=$${level#eco2-} eco2-signoff-revision || status=1;; \
+	    *) echo "signoff: no level $$level"; status=1;; \
+	  esac; \
 	done; \
-	for revision in base final; do \
-	  $(MAKE) REVISION=$$revision eco1-signoff-revision || status=1; \
+	$(MAKE) layout-sums SIGNOFF_LEVELS="$(SIGNOFF_LEVELS)" || status=1; \
+	exit $$status
+
+# The routed DEF of each level that has a record must match it.
+layout-sums:
+	@status=0; for level in $(SIGNOFF_LEVELS); do \
+	  case $$level in \
+	    base|final) def=build/$$level/layout/9_final.def;; \
+	    eco1-base|eco1-final) def=build/eco1/$${level#eco1-}/layout/10_eco.def;; \
+	    spare-base|spare-final) def=build/spare/$${level#spare-}/layout/11_spare.def;; \
+	    *) continue;; \
+	  esac; \
+	  record=$$(awk -v path=$$def '$$2 == path {print $$1}' $(LAYOUT_SUMS)); \
+	  if [ -z "$$record" ]; then echo "FAIL $$def has no record in $(LAYOUT_SUMS)"; status=1; \
+	  elif [ ! -s $$def ]; then echo "FAIL $$def is missing"; status=1; \
+	  elif [ "$$(sha256sum < $$def | cut -d' ' -f1)" != "$$record" ]; then echo "FAIL $$def differs from its record"; status=1; \
+	  else echo "PASS $$def matches its record"; fi; \
 	done; exit $$status
 
 # SIGNOFF_ARGS=--release applies the release bars.
@@ -190,5 +216,5 @@ signoff-revision:
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-.PHONY: signoff signoff-revision
+.PHONY: signoff signoff-revision layout-sums
 

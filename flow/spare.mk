@@ -64,6 +64,7 @@ $(SPARE_LAYOUT)/jpp_slice.gds: scripts/merge_gds.py $(SPARE_LAYOUT)/11_spare.def
 	$(PYTHON_EXE) scripts/merge_gds.py --def $(SPARE_LAYOUT)/11_spare.def --platform $(PLATFORM_DIR) --output $@
 
 spare-layout: $(SPARE_LAYOUT)/11_spare.def $(SPARE_LAYOUT)/wiring.txt $(SPARE_LAYOUT)/jpp_slice.gds
+	$(call check_layout_sum,$(SPARE_LAYOUT)/11_spare.def)
 
 .PHONY: spare-layout
 
@@ -111,3 +112,54 @@ spare-check-negative: $(SPARE_LAYOUT)/11_spare.def
 	@! grep -q '^FAIL' $(SPARE_NEGATIVE_DIR)/results.txt
 
 .PHONY: spare-frozen-table spare-check spare-check-negative
+
+# The recorded DEF sums of the base-layer databases: a rebuild that differs
+# from its record fails.
+LAYOUT_SUMS := runs/layout_sums.txt
+
+# $(call check_layout_sum,DEF) fails when DEF has a record and differs from it.
+define check_layout_sum
+@record=$$(awk -v path=$(1) '$$2 == path {print $$1}' $(LAYOUT_SUMS)); \
+if [ -n "$$record" ]; then \
+  sum=$$(sha256sum < $(1) | cut -d' ' -f1); \
+  if [ "$$sum" != "$$record" ]; then echo "layout-sums: $(1) is $$sum, recorded $$record"; exit 1; fi; \
+  echo "layout-sums: $(1) matches its record"; \
+else echo "layout-sums: $(1) has no record yet"; fi
+endef
+
+spare-layout-sum: $(SPARE_LAYOUT)/11_spare.def
+	$(call check_layout_sum,$<)
+
+# hand-off views of the spare layout
+spare-handoff:
+	$(MAKE) -j $(HANDOFF_JOBS) handoff HANDOFF_CPUS=$(HANDOFF_ALL_CPUS) HANDOFF_LAYOUT=$(SPARE_LAYOUT) \
+	  HANDOFF_STAGE=11_spare HANDOFF_DIR=$(SPARE_DIR)/$(REVISION)/handoff
+
+# own checks of the spare layout, with ECO 1's copy, and the spare check
+SPARE_CHECK_VARS = CHECK_LAYOUT=$(SPARE_LAYOUT) CHECK_NETLIST=$(SPARE_LAYOUT)/11_spare.v CHECK_DB=$(SPARE_LAYOUT)/11_spare.odb \
+	CHECK_CHAINS=$(ECO1_LAYOUT)/scan_chains.txt CHECK_SYNTH_NETLIST=$(ECO1_SYNTH) \
+	CHECK_RTL="$(addprefix $(ECO1_TREE)/,$(RTL_FILES))" CHECK_BENCH=$(ECO1_TREE)/tb/jpp_slice_tb.sv \
+	CHECKS_DIR=$(SPARE_DIR)/$(REVISION)/checks FROZEN_LAYOUT=$(SPARE_LAYOUT)/11_spare.def OWN_CHECKS_FROZEN=1 \
+	UNROUTED_DB=$(ECO1_START)/7_clock.odb
+
+spare-own-checks: eco1-synth
+	@status=0; $(MAKE) own-checks $(SPARE_CHECK_VARS) || status=1; \
+	$(MAKE) spare-check || status=1; exit $$status
+
+spare-power-table: eco1-synth
+	$(MAKE) power-table $(SPARE_CHECK_VARS)
+
+spare-own-checks-negative: eco1-synth
+	@status=0; $(MAKE) own-checks-negative $(SPARE_CHECK_VARS) || status=1; \
+	$(MAKE) spare-check-negative || status=1; exit $$status
+
+spare-signoff-revision:
+	$(MAKE) eco1-synth
+	$(MAKE) $(ECO1_DESIGN) spare-layout
+	$(MAKE) spare-layout-sum spare-frozen-table spare-handoff
+	@status=0; \
+	signoff run signoff/jpp_slice_spare.toml -D revision=$(REVISION) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(SPARE_SIGNOFF) || status=1; \
+	$(MAKE) spare-own-checks || status=1; \
+	exit $$status
+
+.PHONY: spare-layout-sum spare-handoff spare-own-checks spare-power-table spare-own-checks-negative spare-signoff-revision

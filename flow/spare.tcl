@@ -337,6 +337,32 @@ proc centre_of {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc mean_place {insts} {
+  set sum_x 0
+  set sum_y 0
+  foreach inst $insts {
+    lassign [centre_of $inst] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+}
+
+proc nearest_centre {place centres} {
+  lassign $place x y
+  set best 0
+  set best_distance -1
+  for {set index 0} {$index < [llength $centres]} {incr index} {
+    lassign [lindex $centres $index] cx cy
+    set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 set spare_cells {}
 set distances {}
 set tie_nets 0
@@ -352,46 +378,53 @@ foreach island $spare_islands {
     }
     incr inputs [master_inputs $master]
   }
-  set ties {}
-  for {set index 0} {$index * $spare_tie_loads < $inputs} {incr index} {
-    lappend ties [place_spare spare_${name}_tielo_$index $spare_tie_low $centre_x $centre_y]
-  }
-  lappend spare_cells {*}$ties [place_spare spare_${name}_tiehi_0 $spare_tie_high $centre_x $centre_y]
   set members {}
   foreach cell $cells {
     lappend members [place_spare {*}$cell $centre_x $centre_y]
   }
-  lappend spare_cells {*}$members
+  lappend spare_cells {*}$members [place_spare spare_${name}_tiehi_0 $spare_tie_high $centre_x $centre_y]
 
-  # Tie nets: each input goes to the nearest low tie with room left, at
-  # most an even share of the island's inputs to a tie.
-  set share [expr {int(ceil(double($inputs) / [llength $ties]))}]
+  # Tie nets
+  #
+  # The island's cells are grouped by place, one group for each low tie, and
+  # each tie stands amid its group, so that the tie nets stay short and
+  # couple little into the wires around them.
+  set count [expr {int(ceil(double($inputs) / $spare_tie_loads))}]
+  set ordered [lsort -command {apply {{a b} {expr {[lindex [centre_of $a] 0] - [lindex [centre_of $b] 0]}}}} $members]
+  set centres {}
+  for {set index 0} {$index < $count} {incr index} {
+    set part [lrange $ordered [expr {$index * [llength $ordered] / $count}] \
+      [expr {($index + 1) * [llength $ordered] / $count - 1}]]
+    lappend centres [mean_place $part]
+  }
+  for {set round 0} {$round < 8} {incr round} {
+    set groups [lrepeat $count {}]
+    foreach inst $members {
+      set group [nearest_centre [centre_of $inst] $centres]
+      lset groups $group [concat [lindex $groups $group] [list $inst]]
+    }
+    for {set index 0} {$index < $count} {incr index} {
+      if {[llength [lindex $groups $index]]} {
+        lset centres $index [mean_place [lindex $groups $index]]
+      }
+    }
+  }
   set nets {}
-  set loads {}
-  foreach tie $ties {
+  for {set index 0} {$index < $count} {incr index} {
+    if {[llength [lindex $groups $index]] == 0} {
+      continue
+    }
+    lassign [lindex $centres $index] x y
+    set tie [place_spare spare_${name}_tielo_[llength $nets] $spare_tie_low $x $y]
+    lappend spare_cells $tie
     set net [odb::dbNet_create $block spare_tie_${name}_[llength $nets]]
     [$tie findITerm L] connect $net
-    lappend nets $net
-    lappend loads 0
-  }
-  foreach inst $members {
-    lassign [centre_of $inst] x y
-    foreach iterm [input_pins $inst] {
-      set best -1
-      for {set index 0} {$index < [llength $ties]} {incr index} {
-        if {[lindex $loads $index] >= $share} {
-          continue
-        }
-        lassign [centre_of [lindex $ties $index]] tx ty
-        set distance [expr {abs($x - $tx) + abs($y - $ty)}]
-        if {$best < 0 || $distance < $best_distance} {
-          set best $index
-          set best_distance $distance
-        }
+    foreach inst [lindex $groups $index] {
+      foreach iterm [input_pins $inst] {
+        $iterm connect $net
       }
-      $iterm connect [lindex $nets $best]
-      lset loads $best [expr {[lindex $loads $best] + 1}]
     }
+    lappend nets $net
   }
   foreach net $nets {
     $net setDoNotTouch 1
