@@ -52,11 +52,9 @@ ECO2_ENV = $(ECO1_ENV) LAYOUT_DIR=$(abspath $(ECO2_LAYOUT)) ECO_PATCH=$(abspath 
 $(ECO2_LAYOUT)/stamps/eco2.sha256: FORCE
 	$(call refresh_stamp,$@,flow/eco2.tcl $(LAYOUT_COMMON),$(LAYOUT_VERSION))
 
-$(ECO2_LAYOUT)/12_eco2_place.odb: $(ECO2_LAYOUT)/stamps/eco2.sha256 $(ECO2_LAYOUT)/11_spare.odb \
+$(ECO2_LAYOUT)/12_eco2_place.odb $(ECO2_LAYOUT)/12_eco2_place.def $(ECO2_LAYOUT)/eco2_nets.txt &: $(ECO2_LAYOUT)/stamps/eco2.sha256 $(ECO2_LAYOUT)/11_spare.odb \
 	$(ECO2_LAYOUT)/patch_mapped.json
 	$(ECO2_ENV) $(LAYOUT_RUN) $(ECO2_LAYOUT)/12_eco2_place.log flow/eco2.tcl
-
-$(ECO2_LAYOUT)/12_eco2_place.def $(ECO2_LAYOUT)/eco2_nets.txt: $(ECO2_LAYOUT)/12_eco2_place.odb
 
 # the changed nets, routed with every other wire held, and spliced in
 $(ECO2_LAYOUT)/stamps/route_held.sha256: FORCE
@@ -82,10 +80,8 @@ $(ECO2_LAYOUT)/12_eco2_route.odb: $(ECO2_LAYOUT)/12_eco2_route.def $(ECO2_LAYOUT
 $(ECO2_LAYOUT)/stamps/finish.sha256: FORCE
 	$(call refresh_stamp,$@,flow/finish.tcl $(LAYOUT_COMMON),$(LAYOUT_VERSION))
 
-$(ECO2_LAYOUT)/12_eco2.odb: $(ECO2_LAYOUT)/12_eco2_route.odb $(ECO2_LAYOUT)/stamps/finish.sha256
+$(ECO2_LAYOUT)/12_eco2.odb $(ECO2_LAYOUT)/12_eco2.def $(ECO2_LAYOUT)/12_eco2.v &: $(ECO2_LAYOUT)/12_eco2_route.odb $(ECO2_LAYOUT)/stamps/finish.sha256
 	FINISH_STAGES="12_eco2_route 12_eco2" $(ECO2_ENV) $(LAYOUT_RUN) $(ECO2_LAYOUT)/12_eco2.log flow/finish.tcl
-
-$(ECO2_LAYOUT)/12_eco2.def $(ECO2_LAYOUT)/12_eco2.v: $(ECO2_LAYOUT)/12_eco2.odb
 
 # wiring that differs from 11_spare: the changed nets alone, the new flop's
 # leaf the only clock net among them

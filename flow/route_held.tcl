@@ -68,9 +68,13 @@ dict for {name state} $routed {
 }
 puts "route_held: [dict size $routed] nets to route, $held nets held as $shapes special shapes"
 
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-global_route
+# A stage may keep its nets low (HELD_TOP_LAYER), away from the long wires above.
 lassign $signal_layers bottom top
+if {[info exists ::env(HELD_TOP_LAYER)]} {
+  set top $::env(HELD_TOP_LAYER)
+}
+set_routing_layers -signal $bottom-$top -clock [join $clock_layers -]
+global_route
 detailed_route -output_drc $layout_dir/[file rootname [file tail $::env(HELD_OUTPUT)]]_drc.rpt \
   -bottom_routing_layer $bottom -top_routing_layer $top
 

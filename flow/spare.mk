@@ -23,17 +23,18 @@ SPARE_ENV = $(ECO1_ENV) LAYOUT_DIR=$(abspath $(SPARE_LAYOUT)) SPARE_PLAN=$(abspa
 $(SPARE_LAYOUT)/stamps/spare.sha256: FORCE
 	$(call refresh_stamp,$@,flow/spare.tcl $(LAYOUT_COMMON),$(LAYOUT_VERSION))
 
-$(SPARE_LAYOUT)/11_spare_place.odb: $(SPARE_LAYOUT)/stamps/spare.sha256 $(SPARE_LAYOUT)/10_eco.odb $(SPARE_LAYOUT)/islands.tcl
+$(SPARE_LAYOUT)/11_spare_place.odb $(SPARE_LAYOUT)/11_spare_place.def $(SPARE_LAYOUT)/spare_nets.txt &: $(SPARE_LAYOUT)/stamps/spare.sha256 $(SPARE_LAYOUT)/10_eco.odb $(SPARE_LAYOUT)/islands.tcl
 	$(SPARE_ENV) $(LAYOUT_RUN) $(SPARE_LAYOUT)/11_spare_place.log flow/spare.tcl
 
-$(SPARE_LAYOUT)/11_spare_place.def $(SPARE_LAYOUT)/spare_nets.txt: $(SPARE_LAYOUT)/11_spare_place.odb
-
-# the tie nets, routed with every other net held, and spliced in
+# the tie nets, routed with every other net held, and spliced in. They stay
+# on M2 and M3: on M4 the register island's ties ran beside two nets of the
+# base revision's worst setup path and took 1.2 ps from it.
+SPARE_TIE_TOP_LAYER := M3
 $(SPARE_LAYOUT)/stamps/route_held.sha256: FORCE
-	$(call refresh_stamp,$@,flow/route_held.tcl $(LAYOUT_COMMON),$(LAYOUT_VERSION))
+	$(call refresh_stamp,$@,flow/route_held.tcl $(LAYOUT_COMMON),$(LAYOUT_VERSION) && echo $(SPARE_TIE_TOP_LAYER))
 
 $(SPARE_LAYOUT)/11_spare_ties.def: $(SPARE_LAYOUT)/stamps/route_held.sha256 $(SPARE_LAYOUT)/11_spare_place.def
-	$(SPARE_ENV) HELD_DEF=$(abspath $(SPARE_LAYOUT)/11_spare_place.def) \
+	$(SPARE_ENV) HELD_DEF=$(abspath $(SPARE_LAYOUT)/11_spare_place.def) HELD_TOP_LAYER=$(SPARE_TIE_TOP_LAYER) \
 	  HELD_ROUTE_NETS=$(abspath $(SPARE_LAYOUT)/spare_nets.txt) HELD_OUTPUT=$(abspath $@) \
 	  $(LAYOUT_RUN) $(SPARE_LAYOUT)/11_spare_ties.log flow/route_held.tcl
 
@@ -49,10 +50,8 @@ $(SPARE_LAYOUT)/11_spare_route.odb: $(SPARE_LAYOUT)/11_spare_route.def $(SPARE_L
 	$(SPARE_ENV) IMPORT_DEF=$(abspath $<) IMPORT_STAGE=11_spare_route \
 	  $(LAYOUT_RUN) $(SPARE_LAYOUT)/11_spare_route.log flow/import_def.tcl
 
-$(SPARE_LAYOUT)/11_spare.odb: $(SPARE_LAYOUT)/11_spare_route.odb $(ECO1_LAYOUT)/stamps/finish.sha256
+$(SPARE_LAYOUT)/11_spare.odb $(SPARE_LAYOUT)/11_spare.def $(SPARE_LAYOUT)/11_spare.v &: $(SPARE_LAYOUT)/11_spare_route.odb $(ECO1_LAYOUT)/stamps/finish.sha256
 	FINISH_STAGES="11_spare_route 11_spare" $(SPARE_ENV) $(LAYOUT_RUN) $(SPARE_LAYOUT)/11_spare.log flow/finish.tcl
-
-$(SPARE_LAYOUT)/11_spare.def $(SPARE_LAYOUT)/11_spare.v: $(SPARE_LAYOUT)/11_spare.odb
 
 # wiring that differs from 10_eco: the tie nets alone, and no clock net
 $(SPARE_LAYOUT)/wiring.txt: $(SPARE_LAYOUT)/11_spare.def scripts/wiring_diff.py
