@@ -126,6 +126,11 @@ eco2-own-checks: eco2-synth
 eco2-power-table: eco2-synth
 	$(MAKE) power-table $(ECO2_CHECK_VARS)
 
+# the same with GATE_ENABLE[5] at 0, every macro clock running
+eco2-power-table-free: eco2-synth
+	$(MAKE) power-table $(ECO2_CHECK_VARS) POWER_TABLE_TEST=workload_free_clocks \
+	  POWER_TABLE_DIR=$(ECO2_DIR)/$(REVISION)/checks/power_table_free
+
 eco2-own-checks-negative: eco2-synth
 	$(MAKE) own-checks-negative $(ECO2_CHECK_VARS)
 
@@ -142,4 +147,19 @@ eco2-signoff-revision:
 	$(MAKE) eco2-own-checks || status=1; \
 	exit $$status
 
-.PHONY: eco2-handoff eco2-own-checks eco2-power-table eco2-own-checks-negative eco2-equiv eco2-signoff-revision
+.PHONY: eco2-handoff eco2-own-checks eco2-power-table eco2-power-table-free eco2-own-checks-negative eco2-equiv eco2-signoff-revision
+
+# the ECO'd layout with the spares that it used marked
+$(ECO2_LAYOUT)/images/12_eco2.png: scripts/mark_image.tcl $(ECO2_LAYOUT)/12_eco2.def $(ECO2_LAYOUT)/12_eco2_place.odb
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(@D)) LAYOUT_DEF=$(abspath $(ECO2_LAYOUT)/12_eco2.def) \
+	  LAYOUT_IMAGE=$(abspath $@) PLATFORM_DIR=$(PLATFORM_DIR) MARK_LOG=$(abspath $(ECO2_LAYOUT)/12_eco2_place.log) \
+	  MARK_REGEXP='^eco2: used (\S+) ' openroad -gui -no_splash -exit scripts/mark_image.tcl > $(@D)/12_eco2.log 2>&1
+
+eco2-run-images: $(ECO2_LAYOUT)/images/12_eco2.png
+	for image in 12_eco2 12_eco2_zoom; do \
+	  convert $(ECO2_LAYOUT)/images/$$image.png -resize 900x -colors 256 \
+	    PNG8:runs/images/$(REVISION)_$$(echo $$image | sed 's/12_eco2/eco2/').png; \
+	done
+
+.PHONY: eco2-run-images

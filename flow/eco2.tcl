@@ -16,6 +16,11 @@ set eco_control_gate {u_ctrl_clock.u_gate.u_icg}
 # spare buffer for the gates of each channel.
 set eco_tree_buffer BUFx6f_ASAP7_75t_R
 
+# A branch of the launching buffer longer than this gets a repeater halfway:
+# the 320 um branch to channel z of the final revision took 585 ps at SS
+# on its own.
+set eco_repeater_um 150
+
 proc plain_name {inst} {
   return [string map {\\ {}} [$inst getName]]
 }
@@ -115,7 +120,11 @@ proc take_spare {master target_x target_y purpose} {
       set best [list $distance $inst]
     }
   }
-  set inst [lindex $best 1]
+  return [claim_spare [lindex $best 1] $purpose]
+}
+
+proc claim_spare {inst purpose} {
+  set master [[$inst getMaster] getName]
   dict set ::free_spares $master [lsearch -all -inline -not -exact [dict get $::free_spares $master] $inst]
 
   # inputs off their tie nets
@@ -236,14 +245,34 @@ foreach item [dict get $patch rewired] {
   }
 }
 
-proc net_places {name} {
+proc counted {inst} {
+  return [expr {![string match spare_* [$inst getName]] || [$inst getName] eq [$::flop getName]}]
+}
+
+# where a net is driven from, and where its loads are
+proc driver_places {name} {
+  if {[dict exists $::driver_at $name]} {
+    return [list [dict get $::driver_at $name]]
+  }
+  set places {}
+  set net [$::block findNet $name]
+  if {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [counted [$iterm getInst]]} {
+        lappend places [place_of [$iterm getInst]]
+      }
+    }
+  }
+  return $places
+}
+
+proc load_places {name} {
   set places {}
   set net [$::block findNet $name]
   if {$net ne "NULL"} {
     foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![string match spare_* [$inst getName]] || [$inst getName] eq [$::flop getName]} {
-        lappend places [place_of $inst]
+      if {![$iterm isOutputSignal] && [counted [$iterm getInst]]} {
+        lappend places [place_of [$iterm getInst]]
       }
     }
   }
@@ -252,8 +281,8 @@ proc net_places {name} {
       lappend places [place_of $inst]
     }
   }
-  if {[dict exists $::taken_at $name]} {
-    lappend places {*}[dict get $::taken_at $name]
+  if {[dict exists $::load_at $name]} {
+    lappend places {*}[dict get $::load_at $name]
   }
   return $places
 }
@@ -277,7 +306,8 @@ proc scan_enable_leaf {inst} {
   return [lindex $best 1]
 }
 
-set taken_at {}
+set driver_at {}
+set load_at {}
 set waiting [dict get $patch cells]
 while {[llength $waiting]} {
   set best ""
@@ -286,9 +316,9 @@ while {[llength $waiting]} {
     set outputs {}
     dict for {pin net} [dict get $cell pins] {
       if {$pin in {Y}} {
-        lappend outputs {*}[net_places $net]
+        lappend outputs {*}[load_places $net]
       } else {
-        lappend inputs {*}[net_places $net]
+        lappend inputs {*}[driver_places $net]
       }
     }
     set places [expr {[llength $inputs] ? $inputs : $outputs}]
@@ -315,15 +345,20 @@ while {[llength $waiting]} {
       set net [$net getName]
     }
     eco_connect $inst $pin $net
-    dict lappend taken_at $net [place_of $inst]
+    if {$pin in {Y}} {
+      dict set driver_at $net [place_of $inst]
+    } else {
+      dict lappend load_at $net [place_of $inst]
+    }
   }
   set waiting [lsearch -all -inline -not -exact $waiting $cell]
 }
 
 # The net to the macro gates
 #
-# Its gates go by channel. The cone's output drives a launching buffer
-# beside it, which drives one spare buffer amid each channel's gates.
+# Its gates go by channel. The cone's output drives a launching buffer for
+# each channel beside it, which drives one spare buffer amid the channel's
+# gates, through a repeater where the branch is long.
 set gate_pins {}
 foreach item [dict get $patch rewired] {
   if {[is_macro_gate $item]} {
@@ -344,13 +379,7 @@ foreach iterm [[$block findNet $root] getITerms] {
 if {$root_driver eq ""} {
   error "eco2: the net $root to the macro gates has no driver"
 }
-lassign [place_of $root_driver] x y
-set launcher [take_spare $eco_tree_buffer $x $y "macro gate launching buffer"]
-eco_connect $launcher A $root
-eco_connect $launcher Y eco2_macro_test_enable
-lassign [place_of $launcher] x y
-puts [format "eco2: macro gate launching buffer %s at %.1f %.1f" [$launcher getName] \
-  [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+lassign [place_of $root_driver] root_x root_y
 set placed_gates 0
 set index 0
 dict for {name box} [region_boxes] {
@@ -378,7 +407,43 @@ dict for {name box} [region_boxes] {
   }
   set buffer [take_spare $eco_tree_buffer [expr {$sum_x / [llength $members]}] \
     [expr {$sum_y / [llength $members]}] "macro gate buffer, channel $name"]
-  eco_connect $buffer A eco2_macro_test_enable
+
+  # Each channel has a launching buffer of its own beside the cone's output.
+  set launcher [take_spare $eco_tree_buffer $root_x $root_y "macro gate launching buffer, channel $name"]
+  set feed eco2_macro_test_enable_${name}_launch
+  eco_connect $launcher A $root
+  eco_connect $launcher Y $feed
+  lassign [place_of $launcher] lx ly
+  puts [format "eco2: macro gate launching buffer %s at %.1f %.1f for channel %s" [$launcher getName] \
+    [expr {$lx / double($dbu)}] [expr {$ly / double($dbu)}] $name]
+
+  # A branch longer than eco_repeater_um gets a repeater on the way, the
+  # free spare buffer that splits it most evenly with the least detour.
+  lassign [place_of $buffer] bx by
+  set direct [expr {abs($bx - $lx) + abs($by - $ly)}]
+  if {$direct > $eco_repeater_um * $dbu} {
+    set best ""
+    foreach candidate [dict get $free_spares $eco_tree_buffer] {
+      lassign [place_of $candidate] cx cy
+      set first [expr {abs($cx - $lx) + abs($cy - $ly)}]
+      set second [expr {abs($bx - $cx) + abs($by - $cy)}]
+      set score [expr {max($first, $second) + 2 * ($first + $second - $direct)}]
+      if {$best eq "" || $score < [lindex $best 0]} {
+        set best [list $score $candidate]
+      }
+    }
+    if {$best eq ""} {
+      error "eco2: no spare $eco_tree_buffer left for the repeater to channel $name"
+    }
+    set repeater [claim_spare [lindex $best 1] "macro gate repeater, channel $name"]
+    eco_connect $repeater A $feed
+    set feed eco2_macro_test_enable_${name}_feed
+    eco_connect $repeater Y $feed
+    lassign [place_of $repeater] rx ry
+    puts [format "eco2: macro gate repeater %s at %.1f %.1f on the branch to channel %s" [$repeater getName] \
+      [expr {$rx / double($dbu)}] [expr {$ry / double($dbu)}] $name]
+  }
+  eco_connect $buffer A $feed
   eco_connect $buffer Y eco2_macro_test_enable_$name
   foreach gate $members {
     eco_connect $gate SE eco2_macro_test_enable_$name

@@ -4,6 +4,7 @@
 POWER_TABLE_DIR ?= $(CHECKS_DIR)/power_table
 POWER_TABLE_SCOPE ?= $(POWER_SCOPE)
 POWER_TABLE_CORNERS := SS TT FF
+POWER_TABLE_TEST ?= workload
 POWER_TABLE_LIMITS := signoff/jpp_slice.limits.toml
 POWER_PERIOD_NS := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(DESIGN_FILE))
 
@@ -19,7 +20,7 @@ power-table: cell-models
 	rm -rf $(POWER_TABLE_DIR)/workload.vcd $(POWER_TABLE_DIR)/power_table.* $(addprefix $(POWER_TABLE_DIR)/,$(POWER_TABLE_CORNERS))
 	$(call extract_parasitics,power-table,$(POWER_TABLE_DIR))
 	$(call simulate,$(POWER_TABLE_DIR)/workload.log,jpp_slice_tb activity_dump,$(CHECK_NETLIST) $(SRAM_MODEL) $(CELL_MODELS) \
-	  $(CHECK_BENCH) scripts/activity_dump.sv,+test=workload +seed=1 +period_ns=$(POWER_PERIOD_NS) +activity_vcd=$(POWER_TABLE_DIR)/workload.vcd)
+	  $(CHECK_BENCH) scripts/activity_dump.sv,+test=$(POWER_TABLE_TEST) +seed=1 +period_ns=$(POWER_PERIOD_NS) +activity_vcd=$(POWER_TABLE_DIR)/workload.vcd)
 	@test "$$(cat $(POWER_TABLE_DIR)/workload.log.status)" = 0 || { tail -20 $(POWER_TABLE_DIR)/workload.log; \
 	  rm -f $(POWER_TABLE_DIR)/workload.vcd; $(call fail_check,power-table,the workload failed on the netlist); }
 	@grep '^FIGURE' $(POWER_TABLE_DIR)/workload.log

@@ -162,3 +162,18 @@ spare-signoff-revision:
 	exit $$status
 
 .PHONY: spare-layout-sum spare-handoff spare-own-checks spare-power-table spare-own-checks-negative spare-signoff-revision
+
+# the spare layout with its spares marked
+$(SPARE_LAYOUT)/images/11_spare.png: scripts/mark_image.tcl $(SPARE_LAYOUT)/11_spare.def
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(@D)) LAYOUT_DEF=$(abspath $(SPARE_LAYOUT)/11_spare.def) \
+	  LAYOUT_IMAGE=$(abspath $@) PLATFORM_DIR=$(PLATFORM_DIR) MARK_PATTERN='spare_*' \
+	  openroad -gui -no_splash -exit scripts/mark_image.tcl > $(@D)/11_spare.log 2>&1
+
+spare-run-images: $(SPARE_LAYOUT)/images/11_spare.png
+	for image in 11_spare 11_spare_zoom; do \
+	  convert $(SPARE_LAYOUT)/images/$$image.png -resize 900x -colors 256 \
+	    PNG8:runs/images/$(REVISION)_$$(echo $$image | sed 's/11_spare/spares/').png; \
+	done
+
+.PHONY: spare-run-images
