@@ -29,9 +29,17 @@ foreach lib [[ord::get_db] getLibs] {
 # each clock's skew counts them. They are also listed apart.
 set registers {}
 set macros {}
+set unused_spares 0
 foreach pin [all_registers -clock_pins -edge_triggered] {
   set name [get_full_name $pin]
   set clocks [get_property $pin clocks]
+
+  # An unused spare flop has its clock pin on a tie net.
+  if {[llength $clocks] == 0 && [string match spare_* $name]
+      && [string match spare_tie_* [get_full_name [get_nets -of_objects $pin]]]} {
+    incr unused_spares
+    continue
+  }
   if {[llength $clocks] != 1} {
     error "clock_skew: $name has [llength $clocks] clocks in mode $mode"
   }
@@ -50,6 +58,9 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
 }
 if {[llength $registers] == 0} {
   error "clock_skew: no register clock pins in mode $mode"
+}
+if {$unused_spares} {
+  puts "clock_skew: $unused_spares unused spare flops (clock tied low) left out in mode $mode"
 }
 if {[llength $macros] != $::env(CHECK_MACROS)} {
   error "clock_skew: [llength $macros] macro clock pins in mode $mode, $::env(CHECK_MACROS) expected"

@@ -129,6 +129,13 @@ def main():
     # every flop in exactly one chain, and every chain member a scan flop
     masters = {name: master for master, name, _ in instances}
     flops = {name for name, master in masters.items() if FLOP.match(master)}
+
+    # Unused spare flops, whose clock pin is tied low, are in no chain.
+    spares = {name for master, name, pins in instances
+              if name in flops and name.startswith("spare_") and (pins.get("CLK") or "").startswith("spare_tie_")}
+    flops -= spares
+    if spares:
+        print(f"scan_chains: {len(spares)} unused spare flops (clock tied low) left out")
     seen = collections.Counter(name for chain in chains for name in chain)
     problems = []
     problems += [f"{name} is in {count} chain places" for name, count in seen.items() if count > 1]
