@@ -79,3 +79,24 @@ jpp_slice_eco1-final,setup_slack_ns,0.020935
 jpp_slice_eco1-final,synth_cells,85527
 jpp_slice_eco1-final,timed_endpoints,65170
 jpp_slice_eco1-final,wire_length_um,1.09598e+06
+jpp_slice_spare-base,bench_cycles,10210
+jpp_slice_spare-base,bench_cycles_per_record,3
+jpp_slice_spare-base,bench_idle_end_ns,9558.11
+jpp_slice_spare-base,bench_idle_start_ns,7638.11
+jpp_slice_spare-base,bench_latency_cycles,26
+jpp_slice_spare-base,bench_load_end_ns,7630.14
+jpp_slice_spare-base,bench_load_start_ns,1152.95
+jpp_slice_spare-base,bench_range_error_loads,77
+jpp_slice_spare-base,bench_range_error_reads,226
+jpp_slice_spare-base,cell_area_um2,12623.9
+jpp_slice_spare-base,core_area_um2,50999.7
+jpp_slice_spare-base,die_area_um2,53011.5
+jpp_slice_spare-base,excepted_endpoints,0
+jpp_slice_spare-base,exceptions,3
+jpp_slice_spare-base,hold_slack_ns,0.007102
+jpp_slice_spare-base,period_ns,0.9375
+jpp_slice_spare-base,power_mw,92.361
+jpp_slice_spare-base,setup_slack_ns,0.014132
+jpp_slice_spare-base,synth_cells,72526
+jpp_slice_spare-base,timed_endpoints,60856
+jpp_slice_spare-base,wire_length_um,1.02032e+06
