@@ -163,3 +163,25 @@ eco2-run-images: $(ECO2_LAYOUT)/images/12_eco2.png
 	done
 
 .PHONY: eco2-run-images
+
+# slack of every endpoint, the macro gates' test enables among them, and the
+# arrival at every sink of the new flop's leaf, before and after the ECO,
+# each on sign-off's own parasitics
+ECO2_SLACK_DIR := $(ECO2_DIR)/$(REVISION)/slack
+
+eco2-slack-change:
+	@mkdir -p $(ECO2_SLACK_DIR); rm -f $(ECO2_SLACK_DIR)/*.sinks
+	@test -s $(ECO2_LAYOUT)/eco2_clock_nets.txt || { echo "eco2-slack-change: no leaf in $(ECO2_LAYOUT)"; exit 1; }
+	$(ECO1_SLACK_ENV) LAYOUT_DIR=$(abspath $(SPARE_LAYOUT)) SLACK_STAGE=11_spare SLACK_SINKS=1 \
+	  SLACK_LEAVES="$$(cat $(ECO2_LAYOUT)/eco2_clock_nets.txt)" \
+	  SLACK_PARASITICS=$(abspath $(SPARE_SIGNOFF))/parasitics SLACK_OUTPUT=$(abspath $(ECO2_SLACK_DIR))/before.txt \
+	  $(LAYOUT_RUN) $(ECO2_SLACK_DIR)/before.log scripts/endpoint_slacks.tcl
+	$(ECO1_SLACK_ENV) LAYOUT_DIR=$(abspath $(ECO2_LAYOUT)) SLACK_STAGE=12_eco2 SLACK_SINKS=1 \
+	  SLACK_LEAVES="$$(cat $(ECO2_LAYOUT)/eco2_clock_nets.txt)" \
+	  SLACK_PARASITICS=$(abspath $(ECO2_SIGNOFF))/parasitics SLACK_OUTPUT=$(abspath $(ECO2_SLACK_DIR))/after.txt \
+	  $(LAYOUT_RUN) $(ECO2_SLACK_DIR)/after.log scripts/endpoint_slacks.tcl
+	paste $(ECO2_SLACK_DIR)/before.txt.sinks $(ECO2_SLACK_DIR)/after.txt.sinks | tee $(ECO2_SLACK_DIR)/sinks.txt
+	paste $(ECO2_SLACK_DIR)/before.txt.leaves $(ECO2_SLACK_DIR)/after.txt.leaves | tee $(ECO2_SLACK_DIR)/leaves.txt
+	grep -h 'u_macro_gate.u_icg/SE' $(ECO2_SLACK_DIR)/after.txt | sort -k2 -g | tee $(ECO2_SLACK_DIR)/macro_gates.txt
+
+.PHONY: eco2-slack-change

@@ -7,6 +7,13 @@ foreach {corner tag} $corner_tags {
 read_budgets
 
 set pins [all_registers -data_pins]
+
+# the test enables of the macro clock gates
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match *u_macro_gate.u_icg [string map {\\ {}} [$inst getName]]]} {
+    lappend pins [get_pins [string map {\\ {}} [$inst getName]]/SE]
+  }
+}
 foreach inst [macro_instances] {
   foreach pin [get_pins [string map {\\ {}} [$inst getName]]/*] {
     if {[get_property $pin direction] eq "input" && [get_property $pin name] ne "clk"} {
@@ -41,6 +48,16 @@ if {[info exists ::env(SLACK_LEAVES)]} {
         set pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
         lappend arrivals [get_property $pin arrival_max_rise]
       }
+    }
+    if {[info exists ::env(SLACK_SINKS)]} {
+      set sinks [open $::env(SLACK_OUTPUT).sinks a]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          set pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+          puts $sinks [format "%s %s %.1f" $name [get_full_name $pin] [get_property $pin arrival_max_rise]]
+        }
+      }
+      close $sinks
     }
     set arrivals [lsort -real $arrivals]
     set sum 0.0

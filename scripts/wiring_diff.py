@@ -6,6 +6,7 @@ expected ones.
 """
 
 import argparse
+import re
 import sys
 
 from layout_def import sections, statements
@@ -44,6 +45,13 @@ def main():
              f"differ {len(differ)} (expected {len([n for n in differ if n in expected])}, "
              f"clock {len(clocks)}, other {len(unexpected)}), removed {len(removed)}",
              f"intended clock nets that differ: {sorted(name for name in differ if name in allowed_clocks)}"]
+    # layers whose shapes changed: those of the differing nets, before or after
+    layers = set()
+    for name in differ:
+        for statement in (start.get(name, ("",))[0], result[name][0]):
+            layers.update(re.findall(r"(?:ROUTED|NEW) (M\d+)", statement))
+            layers.update(re.findall(r"\b(VIA\d+|V\d+)\w*", statement))
+    lines.append("layers of the differing nets' wiring: " + " ".join(sorted(layers)))
     lines += [f"clock {name}" for name in clocks]
     lines += [f"other {name}" for name in unexpected]
     lines += [f"removed {name}" for name in removed]
