@@ -100,3 +100,24 @@ jpp_slice_spare-base,setup_slack_ns,0.014132
 jpp_slice_spare-base,synth_cells,72526
 jpp_slice_spare-base,timed_endpoints,60856
 jpp_slice_spare-base,wire_length_um,1.02032e+06
+jpp_slice_spare-final,bench_cycles,10210
+jpp_slice_spare-final,bench_cycles_per_record,3
+jpp_slice_spare-final,bench_idle_end_ns,9558.11
+jpp_slice_spare-final,bench_idle_start_ns,7638.11
+jpp_slice_spare-final,bench_latency_cycles,26
+jpp_slice_spare-final,bench_load_end_ns,7630.14
+jpp_slice_spare-final,bench_load_start_ns,1152.95
+jpp_slice_spare-final,bench_range_error_loads,77
+jpp_slice_spare-final,bench_range_error_reads,226
+jpp_slice_spare-final,cell_area_um2,14032.9
+jpp_slice_spare-final,core_area_um2,50999.7
+jpp_slice_spare-final,die_area_um2,53011.5
+jpp_slice_spare-final,excepted_endpoints,0
+jpp_slice_spare-final,exceptions,3
+jpp_slice_spare-final,hold_slack_ns,0.007832
+jpp_slice_spare-final,period_ns,0.9375
+jpp_slice_spare-final,power_mw,98.5363
+jpp_slice_spare-final,setup_slack_ns,0.020898
+jpp_slice_spare-final,synth_cells,85527
+jpp_slice_spare-final,timed_endpoints,65170
+jpp_slice_spare-final,wire_length_um,1.09795e+06
