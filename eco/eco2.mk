@@ -6,6 +6,12 @@ ECO2_PATCHES := eco/eco1.patch eco/eco2.patch
 ECO2_DESIGN := $(ECO2_DIR)/jpp_slice_eco2-$(REVISION).json
 ECO2_TREE_DESIGN = $(ECO2_TREE)/designs/jpp_slice-$(REVISION).json
 ECO2_BENCH := $(ECO2_TREE)/tb/jpp_slice_tb.sv
+
+# The macro clock probe binds into the macro model, which sign-off's runs may
+# not do, so only these targets compile it in. The workload with bit 5 at 0
+# runs here too, since sign-off takes twelve runs at most.
+ECO2_PROBE := $(ECO2_TREE)/tb/macro_clock_probe.sv
+ECO2_EXTRA_RUNS := +test=workload_free_clocks
 ECO2_PERIOD_NS = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(DESIGN_FILE))
 
 # The copy is made again whenever the tree's files or either patch change.
@@ -50,12 +56,13 @@ eco2-bench: cell-models $(ECO2_DIR)/tree.done
 	$(SIM_VERSION) > $(ECO2_BENCH_DIR)/version.txt
 	$(ECO2_LIST) files > $(ECO2_BENCH_DIR)/sources.txt
 	$(ECO2_LIST) plusargs > $(ECO2_BENCH_DIR)/runs.txt
+	for run in $(ECO2_EXTRA_RUNS); do echo "$$run" >> $(ECO2_BENCH_DIR)/runs.txt; done
 	@test -s $(ECO2_BENCH_DIR)/runs.txt || { echo "FAIL no runs in $(ECO2_TREE_DESIGN)" | tee $(ECO2_BENCH_DIR)/summary; exit 1; }
 	@sources="$$(cat $(ECO2_BENCH_DIR)/sources.txt)"; \
 	while read -r arguments <&3; do \
 	  name=$$(echo "$$arguments" | sed -e 's/+test=//' -e 's/ +seed=/_seed/' -e 's/[^A-Za-z0-9_]/_/g'); \
 	  log=$(ECO2_BENCH_DIR)/$$name.log; \
-	  $(call simulate,$$log,jpp_slice_tb,$$sources $(SRAM_MODEL) $(CELL_MODELS) $(ECO2_BENCH),$$arguments +period_ns=$(ECO2_PERIOD_NS)); \
+	  $(call simulate,$$log,jpp_slice_tb,$$sources $(SRAM_MODEL) $(CELL_MODELS) $(ECO2_BENCH) $(ECO2_PROBE),$$arguments +period_ns=$(ECO2_PERIOD_NS)); \
 	  if [ "$$(cat $$log.status)" = 0 ] && grep -qx 'BENCH PASS' $$log; then \
 	    echo "pass $$name" | tee -a $(ECO2_BENCH_DIR)/summary; \
 	  else \
@@ -91,10 +98,10 @@ eco2-bench-release: SHELL := /bin/bash
 eco2-bench-release: cell-models $(ECO2_DIR)/tree.done
 	@mkdir -p $(ECO2_RELEASE_DIR)
 	@rm -f $(ECO2_RELEASE_DIR)/summary $(ECO2_RELEASE_LOG) $(ECO2_RELEASE_LOG).status
-	@for file in $(ECO2_RELEASE_NETLIST) $(ECO2_BENCH) $(SRAM_MODEL) $(CELL_MODELS); do \
+	@for file in $(ECO2_RELEASE_NETLIST) $(ECO2_BENCH) $(ECO2_PROBE) $(SRAM_MODEL) $(CELL_MODELS); do \
 	  test -s $$file || { echo "FAIL missing input $$file" | tee $(ECO2_RELEASE_DIR)/summary; exit 1; }; done
 	$(SIM_VERSION) > $(ECO2_RELEASE_DIR)/version.txt
-	$(call simulate,$(ECO2_RELEASE_LOG),jpp_slice_tb,$(ECO2_RELEASE_NETLIST) $(SRAM_MODEL) $(CELL_MODELS) $(ECO2_BENCH),\
+	$(call simulate,$(ECO2_RELEASE_LOG),jpp_slice_tb,$(ECO2_RELEASE_NETLIST) $(SRAM_MODEL) $(CELL_MODELS) $(ECO2_BENCH) $(ECO2_PROBE),\
 	  +test=gate_enable +period_ns=$(ECO2_PERIOD_NS))
 	@status=$$(cat $(ECO2_RELEASE_LOG).status); missing=""; \
 	$(foreach check,$(ECO2_RELEASE_CHECKS),\
@@ -124,7 +131,7 @@ if cmp -s $(ECO2_TREE)/rtl/jpp_record_store.sv $(ECO2_FAULT_DIR)/$(1)/jpp_record
   echo "FAIL $(1): the macro chip enable was not found" | tee -a $(ECO2_FAULT_DIR)/results.txt; exit 0; fi; \
 sources=$$($(ECO2_LIST) files | sed 's|^$(ECO2_TREE)/rtl/jpp_record_store.sv$$|$(ECO2_FAULT_DIR)/$(1)/jpp_record_store.sv|'); \
 log=$(ECO2_FAULT_DIR)/$(1)/workload_free_clocks.log; \
-$(call simulate,$$log,jpp_slice_tb,$$sources $(SRAM_MODEL) $(CELL_MODELS) $(ECO2_BENCH),+test=workload_free_clocks +period_ns=$(ECO2_PERIOD_NS)); \
+$(call simulate,$$log,jpp_slice_tb,$$sources $(SRAM_MODEL) $(CELL_MODELS) $(ECO2_BENCH) $(ECO2_PROBE),+test=workload_free_clocks +period_ns=$(ECO2_PERIOD_NS)); \
 status=$$(cat $$log.status); failure=$$(grep -m1 -E '$(ECO2_FAULT_FAILURE)' $$log); \
 other=$$(grep '^BENCH FAIL' $$log | grep -v -E '$(ECO2_FAULT_FAILURE)|: [0-9]+ (checks|macro clock edges) failed|: later failures are counted' | head -n 1); \
 if [ "$$status" = 124 ]; then result="FAIL $(1): the run timed out"; \
