@@ -138,8 +138,8 @@ run-images: layout-images
 
 # landing checks: model, vectors, unit benches, the testbench under sign-off,
 # the flow through placement, equivalence of the placed netlist, the early
-# sign-off of its constraints, and the patched testbench of ECO 1 on the
-# patched RTL of both revisions
+# sign-off of its constraints, and the patched testbenches of ECO 1 and ECO 2
+# on the patched RTL of both revisions
 SIGNOFF_JOBS ?= 4
 CI_DIR := build/ci
 
@@ -157,7 +157,11 @@ ci:
 	signoff run signoff/jpp_slice_eco1.toml -D revision=final --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function-eco1-final
 	$(MAKE) REVISION=base eco2-bench
 	$(MAKE) REVISION=final eco2-bench
-	@echo "ci: 11 passed, 0 failed"
+	$(MAKE) REVISION=base build/eco2/jpp_slice_eco2-base.json
+	$(MAKE) REVISION=final build/eco2/jpp_slice_eco2-final.json
+	signoff run signoff/jpp_slice_eco2.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function-eco2-base
+	signoff run signoff/jpp_slice_eco2.toml -D revision=final --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function-eco2-final
+	@echo "ci: 13 passed, 0 failed"
 
 .PHONY: ci
 

@@ -7,11 +7,12 @@ concrete cases through it and reported the faults that they could show. A
 second review of the plan followed later with three more cases. The plans
 of release 1.1 (macro clock gating and hold recovery) and release 1.2 (ECO 1,
 the range error register) were reviewed as well, the latter together with
-the released interface document. The plan was fixed as below, and each fix
-has a test or run that covers it. Test names are the testbench runs
-(``+test=NAME``) unless said otherwise. For release 1.2 they are runs of the
-patched testbench, which sign-off's gate-level simulation of
-``jpp_slice_eco1-<revision>`` runs on the ECO'd netlist.
+the released interface document. The change of release 1.3 (spare cells
+and ECO 2) has a section of its own at the end. The plan was fixed as
+below, and each fix has a test or run that covers it. Test names are the
+testbench runs (``+test=NAME``) unless said otherwise. For release 1.2 they
+are runs of the patched testbench, which sign-off's gate-level simulation
+of ``jpp_slice_eco1-<revision>`` runs on the ECO'd netlist.
 
 .. list-table::
    :header-rows: 1
@@ -295,3 +296,123 @@ error and the clearing write in one core cycle, each reset alone, and a
 count written at the accepting edge. They are cases of ``range_error`` too,
 together with the value of ``ID``. Whether these checks pass is recorded with
 the release 1.2 runs.
+
+Release 1.3
+-----------
+
+The release 1.3 change, spare cells in both ECO'd layouts and
+``GATE_ENABLE`` bit 5 made in metal on them as ECO 2, was reviewed against
+its plan and the interface document with bit 5, in the same way as the
+earlier plans. The test names below are runs of the testbench as patched
+for ECO 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R14
+     - Nothing held the base layers once they were made. ECO 2 needs a
+       second flop at the far west end of the band, and no island within
+       reach had one. Had the spare stage been changed for it, make would
+       have rebuilt ``11_spare`` with new islands, and ECO 2's check of the
+       base layers would have compared against the rebuilt database while
+       the wafers carry the old islands.
+     - serious
+     - The spare level is signed off and the sha256 of its routed DEF is
+       recorded before ECO 2 is mapped. make fails when a rebuild of
+       ``11_spare`` differs, and the spare stage is not changed again.
+       ECO 2 starts from the recorded database. An ECO that lacks a cell
+       takes farther spares or fails, and the miss is recorded.
+     - the release run's DEF checks (``make layout-sums``); the ECO 2
+       record's list of the spares used, with their distances
+   * - R15
+     - A control reset alone dropped the workaround while the macros were
+       still in use. ``ctrl_rst_n`` alone in mid-traffic, with bit 5 at 0,
+       set the bit again, yet the running request goes on reading for up
+       to 1,152 cycles and refill beats are still written, now through the
+       gating that the bit was cleared to avoid. Setting the bit at
+       ``rst_n`` alone fails alike, because the refill port opens again at
+       once.
+     - serious
+     - Bit 5 keeps its value through either reset alone. It returns to 1
+       only at a control edge that samples both resets active, as the
+       interface document states in section "Macro clock gating".
+     - ``gate_enable``: bit 5 at 0 with each reset alone at its minimum
+       length in mid-traffic, both resets together, and the two
+       overlapping by one control edge; ``make eco2-bench-release``, which
+       shows those checks failing on release 1.2's netlists
+   * - R16
+     - ``make signoff`` no longer signed off every level by default, so a
+       release run could leave a level unchecked.
+     - serious
+     - ``make signoff`` signs off all eight levels. ``SIGNOFF_LEVELS``
+       selects fewer for a working run.
+     - the release run of release 1.3
+   * - R17
+     - The router was expected to lay only the changed nets. On a routed
+       database it also moves neighbouring wires and clock trunks, whatever
+       their wire type or dont_touch. ECO 2 gives a control clock leaf a
+       new pin, so the whole leaf would be routed again, and the clock
+       arrivals of the other ``GATE_ENABLE`` and AXI port registers on it
+       would move.
+     - serious
+     - The spare stage and ECO 2 route in a scratch session read from the
+       DEF, with every other net held as special wiring, and splice the
+       result in. Each stage reports the nets whose wiring differs, clock
+       nets apart, and fails on a clock net that it did not mean to
+       change. The skew budget takes the shift of every sink on the new
+       flop's leaf.
+     - each stage's wiring report (``wiring.txt``); ``skew-check`` over
+       every sink
+   * - R18
+     - The spare level's own sign-off configuration rejected the edits that
+       it exists to make. Placement and clock tree were frozen against
+       ``10_eco`` with only fill named as exceptions, while sign-off's
+       clock tree check counts an added flop and its placement check a
+       removed cell.
+     - serious
+     - The spare flops are listed as exceptions with their reason, in
+       ``signoff/spare_<revision>.toml``, which ``scripts/spare_frozen.py``
+       writes from the stage's record. The removed fill cells were listed
+       too at first, and sign-off failed on them as exceptions that match
+       no change, because its placement check leaves fill out, so they are
+       kept in the stage's record alone. The goals allow no cell moved or
+       resized, and the stage itself fails on a removed cell that is not
+       fill.
+     - sign-off's ``frozen`` check on both spare levels
+   * - R18a
+     - The workload with bit 5 at 0 gives the same records on release 1.2's
+       netlist, by design, so it cannot show a fault in the new wiring.
+     - minor
+     - It is shown failing on a planted fault that takes bit 5 to the
+       macros' chip enables.
+     - ``make eco2-bench-fault``
+   * - R18b
+     - The sign-off notes say that spare cells need no entry for the
+       ``equiv`` and ``rtl`` checks, but no run had shown it.
+     - minor
+     - None needed. Sign-off's ``equiv`` and ``rtl`` passed on both spare
+       levels with no entry for the spares.
+     - sign-off of ``jpp_slice_spare-<revision>``
+   * - R18c
+     - The plan expected 10 to 20 spares for ECO 2. The count comes to 20
+       to 25: one flop, three or four gates for write, hold and reset, the
+       OR and its inverter, six to ten buffers for 18 pins in three
+       channels, and the read term. Most of them fall at the far west end
+       of the band.
+     - minor
+     - The register island there is sized for one register fix, two flops
+       and 27 gates.
+     - the spare check's count of flops and gates within 25 um of the
+       ``GATE_ENABLE`` and ``STATUS`` flops
+
+The figures of the plan were worked again. The net from bit 5 to the 18
+macro gates runs about 350 um from the west end, which costs a few hundred
+ps against about 800 ps left at SS. A parked slice with bit 5 at 0 takes
+about 4.3 + 51.7 = 56.0 mW at TT by the view. The ``ID`` values held.
+Whether the checks above pass is recorded with the release 1.3 runs.

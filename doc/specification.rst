@@ -14,7 +14,8 @@ predicted jerk on pins that the base revision drives low.
 The ports, registers, handshakes, reset behaviour and the outcome of every
 meeting of requests are given in the interface document, "Interface of the
 JPP slice". This document gives the arithmetic, the pipeline, the clocking,
-the record store, the physical plan and the ECO of release 1.2.
+the record store, the physical plan, the ECO of release 1.2, and the spare
+cells and ECO of release 1.3.
 
 Normal operation
 ----------------
@@ -317,14 +318,16 @@ its enable path starts at a register one cycle ahead of the access. The
 macro's view charges 1.345 pJ on every clock edge whatever ``ce_in`` does,
 so an ungated store takes about 52 mW of clock power at TT even while the
 slice is parked. These gates differ from the datapath gates in two ways.
-They have no ``GATE_ENABLE`` bit, because they follow the access alone and
-so can never stop a clock that has work, and the register map stays as it
-is. They do not open during reset, because no flop stands behind them. In
-shift, ``scan_en`` opens them and holds the chip enables low, as for every
-other gate. The gate cell is chosen for the slew at the macro's 25 fF clock
-pin: ``ICGx1`` gives about 360 ps at SS, beyond the 227 ps that the macro's
-view is characterised for, so the layout uses ``ICGx4`` (about 100 ps). The
-tree builder balances the gated macro pins with the registers.
+Up to ECO level 1 they have no ``GATE_ENABLE`` bit, because they follow the
+access alone and so can never stop a clock that has work, and the register
+map stays as it is. ECO level 2 adds one bit for all 18, which can only hold
+them open (section "ECO 2"). They do not open during reset, because no flop
+stands behind them. In shift, ``scan_en`` opens them and holds the chip
+enables low, as for every other gate. The gate cell is chosen for the slew
+at the macro's 25 fF clock pin: ``ICGx1`` gives about 360 ps at SS, beyond
+the 227 ps that the macro's view is characterised for, so the layout uses
+``ICGx4`` (about 100 ps). The tree builder balances the gated macro pins
+with the registers.
 
 Both resets are synchronous, because the kit's scan flops have no reset pin.
 Each is registered once at the boundary (``jpp_reset_stage``) and then
@@ -440,6 +443,11 @@ that range again. The change is one read-only register and the ECO level in
 copy of the release tree under ``build/eco1``, so ``rtl/`` and release 1.1's
 layouts stay as they are, and make still rebuilds those layouts to the same
 DEF files. Its build and targets are given below, in section "ECO 1".
+
+``GATE_ENABLE`` bit 5 of release 1.3 lifts the freeze a third time, for a
+risk in the macro clock gating rather than a failing test (section "ECO
+2"). It is a second patch, applied after ECO 1, and it is made in metal on
+the spare cells of section "Spare cells".
 
 The outline was fixed with the freeze: a die of 282.096 x 187.920 um (53,011 um²) and a core of 277.776 x 183.600 um at (2.16, 2.16),
 derived at 50% starting utilization from 11,460 um² of standard cells after
@@ -565,9 +573,10 @@ release 1.1, the patched copy's design and netlist, and a ``[frozen]`` table
 against that revision's release 1.1 ``9_final``: ports, pins, pin order,
 outline, the supply-only layers V7 to M9, the placement (only the named cells
 that the patch replaces may go) and the clock tree (the new flops listed as
-added sinks). ``make signoff`` runs four levels: both revisions and both
-ECO'd revisions. The patched testbench keeps every run of the released one,
-adds the run ``range_error``, and must fail on release 1.1's netlist.
+added sinks). ``make signoff`` signs off both ECO'd revisions together with
+the other levels (section "Targets of release 1.3"). The patched testbench
+keeps every run of the released one, adds the run ``range_error``, and must
+fail on release 1.1's netlist.
 
 The ECO'd revisions have these targets. Power is taken at TT with the macros
 by their view, and its limits are those of release 1.1.
@@ -614,3 +623,252 @@ by their view, and its limits are those of release 1.1.
    * - mutants caught in the patched copy
      - 85%
      - sign-off ``mutants``
+
+Spare cells
+-----------
+
+Release 1.3 adds spare cells to the ECO'd layout of each revision, so that
+later changes can be made in metal alone. The spare stage starts from
+``10_eco`` of release 1.2, keeps every cell of it in its place and size, and
+puts islands of unused cells into sites that held fill. Its result is the
+database ``11_spare``, signed off as ``jpp_slice_spare-<revision>``. The
+cell layers of ``11_spare`` are the base layers of every later ECO of the
+block.
+
+An island holds the cells for the fixes that a metal ECO of this block
+needs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Fix
+     - Spare cells
+   * - a control register bit with its write enable and reset
+     - scan flops of the design's own type (``SDFHx1``) and gates around them
+   * - a decode or read-select term
+     - ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``, ``AOI22x1``,
+       ``OAI22x1``, ``INVx2``
+   * - a changed constant
+     - ``TIEHIx1``, ``TIELOx1``
+   * - a long net across a macro column
+     - ``BUFx6f``, ``BUFx2``
+
+Most islands have the standard mix. One island, the register island, is
+placed beside the ``GATE_ENABLE`` and ``STATUS`` flops at the west end of
+the band and holds enough for one register fix. The gates and flops are RVT
+cells and the ties LVT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Cell
+     - Standard island
+     - Register island
+   * - ``SDFHx1``
+     - 1
+     - 2
+   * - ``NAND2x1``
+     - 3
+     - 5
+   * - ``NOR2x1``
+     - 3
+     - 5
+   * - ``AOI21x1``
+     - 2
+     - 3
+   * - ``OAI21x1``
+     - 2
+     - 3
+   * - ``AOI22x1``
+     - 2
+     - 2
+   * - ``OAI22x1``
+     - 2
+     - 2
+   * - ``INVx2``
+     - 3
+     - 4
+   * - ``BUFx2``
+     - 1
+     - 1
+   * - ``BUFx6f``
+     - 2
+     - 2
+   * - gates and flops
+     - 21 (50 inputs)
+     - 29 (69 inputs)
+   * - ``TIELOx1``, one for every 20 inputs or part of it
+     - 3
+     - 4
+   * - ``TIEHIx1``
+     - 1
+     - 1
+
+The register island is centred on the mean position of the ``GATE_ENABLE``
+and ``STATUS`` flops. The other centres come from a greedy cover of the
+standard cells on a 1 um grid. Each step puts an island on the bin with the
+most uncovered standard cells within 18 um (Manhattan), then counts every
+cell within 22 um of that centre as covered, and the register island covers
+its own 22 um in the same way. The cover stops when no cell is left.
+
+Each gate and flop of an island takes the nearest free place to the island
+centre. A place is clean when no held M2 lies over the cell or within 80 nm
+of its sides. A flop always needs a clean place, because it has M2 inside.
+Another cell without a clean place within 16 um takes the nearest place
+where every one of its pins keeps at least two M2 track points clear of held
+M2. We need those track points because the tie nets, and later every ECO
+net, are routed with all other wires held. The fill is placed again around
+the islands.
+
+Every input of a spare, the flop's clock pin included, is tied to a low tie
+of its own island. The island's cells are split by place into one group for
+each low tie (one tie for every 20 inputs, 17 on average and at most 43 in base), and each tie takes the free place
+nearest the middle of its group, so that the tie nets stay short. Outputs
+are left open, and the high tie drives nothing until an ECO uses it. The
+spare cells and their tie nets are marked dont_touch. The names are
+``spare_<island>_<kind>_<n>``, with the register island ``r0`` and the
+others ``i01`` onwards (for example ``spare_i07_nand2_2`` or
+``spare_r0_flop_1``), and the tie nets are ``spare_tie_<island>_<n>``.
+
+On a routed database the router moves neighbouring wires and clock trunks
+as well as the nets it is given, whatever their wire type or dont_touch.
+The tie nets are therefore routed in a scratch session read from the placed
+DEF, in which every other net keeps its wiring as special wiring, and they
+are kept on M2 and M3. On M4 the register island's ties ran beside two nets
+of the base revision's worst setup path and took 1.2 ps from it. Their
+wiring is then spliced into the layout's DEF, which is read back and
+finished as ``11_spare`` with the same fill, checks and views as ``10_eco``.
+The stage lists the nets whose wiring differs from ``10_eco``, clock nets
+apart. It fails on a clock net that differs, on any other differing net
+that is not a tie net, and on a cell of ``10_eco`` that was moved, resized,
+or removed without being fill.
+
+Besides the reach and share in section "Targets of release 1.3", the spare
+check (``scripts/spare_check.py``) holds each layout to two rules. At least
+two spare flops and 25 spare gates lie within 25 um of every
+``GATE_ENABLE`` and ``STATUS`` flop. Every spare input is driven by a low
+tie of its own island, and no spare output has a load.
+
+The spare stage of the base revision placed 55 islands with 1,384 spare
+cells (1,163 gates and flops, 221 ties) on 166 tie nets, 1.57% of the 87,964
+standard cells of ``10_eco``, and the farthest standard cell lies 18.4 um from a spare
+gate or flop. The stage of the final revision placed 59 islands with 1,484
+spare cells on 178 tie nets.
+
+Once a spare level is signed off, the sha256 of its routed DEF is recorded,
+and make fails when a rebuild of ``11_spare`` gives another DEF. The spare
+stage is not changed after that, because wafers carry these islands and
+every later ECO must start from the same database.
+
+ECO 2
+-----
+
+Release 1.3 is ECO level 2 (``ID`` reads 0x4A50_0980 in the base revision
+and 0x4A50_1980 in the final one). It adds ``GATE_ENABLE`` bit 5, which
+controls the 18 macro clock gates together, as the interface document
+states in section "Macro clock gating".
+
+The macro clock gates of release 1.1 have no software bit. Their enable
+starts at a register one cycle ahead of the access, the macros' timing
+rests on a view that is typical only, and the gated macro clock pins carry
+a 16 ps hold guard for a gap between the flow's extraction and sign-off's
+(run record "Extraction gap at the gated macro clocks"). If silicon shows
+a fault in this gating, software clears bit 5 and the macro clocks run
+freely, as in release 1.0. The price is release 1.0's macro clock power,
+about 52 mW more per slice at TT by the view.
+
+Bit 5 reaches each macro gate through its test enable, which becomes
+``scan_en`` OR NOT bit 5. The chip enables and the shift path are
+unchanged, so every record, the latency of 26 cycles and the interval of
+three cycles a record are the same for either value. The flop of bit 5 is
+on the control clock like the other ``GATE_ENABLE`` bits. It keeps its
+value through either reset alone and returns to 1 only at a control edge
+that finds both registered resets active.
+
+The change is made on ``11_spare`` of each revision from spare cells alone.
+No cell is added, moved, resized or removed, fill included. The mapping
+follows these rules:
+
+- A spare that the ECO uses leaves its tie net.
+- The test enable pins of the 18 macro gates leave the scan enable net for
+  the new OR term.
+- An ``ID`` bit that changes is rewired to a net that another read term
+  already carries, where one exists.
+- The new flop joins the nearest control clock leaf that feeds the other
+  ``GATE_ENABLE`` bits, and the scan chain of that leaf.
+- The net to the 18 gates is buffered by spare buffers. Each channel has a
+  launching buffer beside the cone's output and one buffer amid its six
+  gates, with a repeater halfway on a branch longer than 150 um.
+- Only the nets whose pins changed are routed, in a scratch session with
+  every other net held, and spliced in as in the spare stage.
+
+The cones that differ from the spare layout's netlist are found as in ECO 1
+and then mapped by synthesis onto the spare kinds alone (NAND2, NOR2, AOI21,
+OAI21, AOI22, OAI22, INVx2 and the buffers), with every other cell barred.
+Each mapped gate takes the nearest free spare of its kind beside its
+sources, so that the strong buffers drive the long wires, and the stage
+fails and names the kind when the islands have none left. The new flop is
+the spare flop nearest the ``GATE_ENABLE`` flops. Start cells that the
+rewired pins leave without a load stay in place with their outputs open. The
+OR term reads ``scan_en`` from a leaf of its buffer tree, as the other loads
+do. Neither changed ``ID`` bit is carried by a start net, because the read
+data flops hold their value through a feedback term, so both take gates.
+
+Targets of release 1.3
+----------------------
+
+The two new levels of each revision have these targets. Power is taken at
+TT with the macros by their view. Reach is measured from centre to centre
+(Manhattan), and the share of spare cells counts the ties against the
+standard cells of ``10_eco``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Target
+     - Spare level, both revisions
+     - ECO 2 level, both revisions
+   * - sign-off, both modes, every corner, under the same limits
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - cells moved, resized
+     - 0, 0
+     - 0, 0
+   * - cells added, removed
+     - spares added, fill alone removed
+     - 0, 0
+   * - nets rerouted
+     - at most 300
+     - at most 300
+   * - clock nets rewired
+     - none
+     - the new flop's leaf only
+   * - setup at SS, hold at FF
+     - release 1.2's figure within 1 ps
+     - at least 0, with the change given in the ECO record
+   * - skew over every core sink, macro clock pins included
+     - at most 80 ps
+     - at most 80 ps
+   * - spare cells
+     - 1 to 2% of the placed standard cells, every standard cell within
+       25 um of a spare gate or flop
+     - every cell used is a spare, listed in the ECO record with its
+       distance from its loads
+   * - parked slice, full load
+     - release 1.1's limits (6 mW, 66 mW base, 72 mW final)
+     - the same with bit 5 at 1, and the figures with bit 5 at 0 reported
+   * - latency, interval between records
+     - 26 cycles, 3.0 cycles
+     - the same with bit 5 at 0 and at 1
+   * - coverage, mutants caught
+     - as release 1.2
+     - 90% and 85% of the patched copy
+
+``make signoff`` signs off all eight levels: both revisions of release 1.1,
+both ECO 1 levels, both spare levels and both ECO 2 levels. It also checks
+the routed DEF files of ``9_final``, ``10_eco`` and ``11_spare`` against
+their recorded sums. For a working run, ``SIGNOFF_LEVELS`` selects fewer
+levels.

@@ -132,3 +132,130 @@ looked at only on the endpoints that the patch made or rewired, and mended there
 cells; no start cell is resized. The ECO stage then fails if a start cell moved or changed
 size, if a net of ``req_first`` or ``req_last`` was touched, or if more than 1,000 nets were
 rerouted.
+
+Spare cells
+-----------
+
+``make spare-layout`` puts the spare islands of release 1.3 into the ECO'd layout of one
+revision. It starts from ECO 1's ``build/eco1/<revision>/layout/10_eco``, keeps every cell of
+it where it is, and writes ``11_spare`` and its views into ``build/spare/<revision>/layout``::
+
+    make REVISION=final spare-layout
+
+The steps run in this order, and each fails on its own error:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Script
+     - Work
+   * - islands
+     - ``scripts/spare_islands.py``
+     - island centres and mixes from ``10_eco.def``, as ``islands.tcl`` and ``islands.json``
+   * - ``11_spare_place``
+     - ``flow/spare.tcl``
+     - places the islands in sites that held fill, ties their inputs, places fill again, and
+       fails when a cell of ``10_eco`` other than fill was removed, moved or resized
+   * - route held (``11_spare_ties``)
+     - ``flow/route_held.tcl``
+     - routes the tie nets on M2 and M3 in a session read from ``11_spare_place.def``, with
+       every other net held as special wiring, and fails on a routing violation or an unrouted
+       tie net
+   * - splice (``11_spare_route.def``)
+     - ``scripts/def_splice.py``
+     - copies the tie nets' wiring into ``11_spare_place.def`` and fails when a tie net
+       connects other pins in the two files
+   * - import (``11_spare_route``)
+     - ``flow/import_def.tcl``
+     - reads the spliced DEF back into a database and checks the placement
+   * - finish (``11_spare``)
+     - ``flow/finish.tcl``
+     - fill, checks, extraction and views, as for ``10_eco``
+   * - wiring
+     - ``scripts/wiring_diff.py``
+     - compares ``11_spare.def`` with ``10_eco.def`` and fails on a removed net, a clock net
+       that differs, or any other differing net that is not a tie net
+
+The router is kept out of the layout's own database because, on a routed database, it also
+moves neighbouring wires and clock trunks, whatever their wire type or dont_touch. Note that
+the held session calls the detailed router a second time when the first call ends with
+violations, because the router stops early where its count falls slowly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Contents
+   * - ``islands.tcl``, ``islands.json``
+     - each island's name, centre and cells, the tie cells and the tie load limit
+   * - ``11_spare_place.log``
+     - free rows and held M2 shapes, the farthest spare from its island centre, the cells placed
+       by the pin test, the counts of spares, tie nets and fill, and the spare flops
+   * - ``spare_nets.txt``
+     - the tie nets, one a line, which the held session routes
+   * - ``spare_removed_fill.txt``
+     - the fill cells that the islands took out (sign-off's ``placement`` leaves fill out, so
+       the frozen table names only the spare flops)
+   * - ``11_spare_ties_drc.rpt``
+     - the router's violations in the held session, which must be none
+   * - ``wiring.txt``
+     - every net whose wiring differs from ``10_eco``, marked as expected, clock or other,
+       and every removed net
+   * - ``11_spare.odb``, ``.def``, ``.v``, ``.spef``
+     - as the files of ``10_eco``
+   * - ``jpp_slice.gds``
+     - the merged GDS of ``11_spare``
+
+The spare level of each revision is signed off with ``signoff/jpp_slice_spare.toml`` (name
+``jpp_slice_spare-<revision>``). Once it passes, the sha256 of its routed DEF is recorded and
+the spare stage is not changed again, as "Specification of the JPP slice" states in section
+"Spare cells".
+
+``make spare-check`` measures the reach and share of the spares, the register island and the
+ties and loads on the routed DEF, and ``make spare-check-negative`` shows it failing on five
+bad copies. ``make spare-own-checks`` runs the project's own checks with ECO 1's copy and the
+spare check, ``make spare-handoff`` writes the hand-off views and ``make spare-run-images``
+the pictures with the spares marked.
+
+ECO 2 in metal
+--------------
+
+``make eco2-layout`` makes ECO 2 on the recorded spare layout of one revision, from spare
+cells alone, and writes ``12_eco2`` and its views into ``build/eco2/<revision>/layout``. The
+copy of the tree under ``build/eco2/tree`` holds both patches (``make eco2-tree``), and its
+netlist is synthesized with the release script (``make eco2-synth``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Script
+     - Work
+   * - patch
+     - ``scripts/eco_patch.py``
+     - the cones of the copy's netlist that differ from ``11_spare.v``, with the unused spares
+       left out, complements taken through an inverter, and the clock gates' test enables as
+       endpoints; ``scan_en`` may be read, and the stage takes it from a leaf of its tree
+   * - cone, mapping
+     - ``scripts/eco_remap.py``, synthesis
+     - the new cells as one combinational module, mapped by synthesis onto the spare kinds
+       alone, with every other cell barred (``cone.v``, ``cone_mapped.v``)
+   * - ``12_eco2_place``
+     - ``flow/eco2.tcl``
+     - takes for each cell the nearest free spare of its kind beside its sources, puts the new
+       flop on the spare flop nearest ``GATE_ENABLE`` and on that register's control clock
+       leaf, links it into the leaf's scan chain, buffers the net to the 18 macro gates
+       through spare buffers, and fails on any cell added, moved, resized or removed, on a
+       clock net changed other than the new flop's leaf, or on a cone that the spares cannot
+       build
+   * - route held, splice, import, finish, wiring
+     - as for the spare stage
+     - only the nets whose pins changed (``eco2_nets.txt``) are routed, on M2 to M7
+
+Used spares leave their tie nets, so a tie net may be left with its tie alone. The stage's
+log lists every spare used with its place and its farthest load, and ``eco2_clock_nets.txt``
+names the one clock net that it may change. The level is signed off with
+``signoff/jpp_slice_eco2.toml`` (name ``jpp_slice_eco2-<revision>``), whose frozen table,
+written by ``scripts/eco2_frozen.py`` (``make eco2-frozen-table``), holds the base layers,
+ports, pins, outline, V7 to M9 and the clock tree to the recorded ``11_spare``.

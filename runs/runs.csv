@@ -54,3 +54,7 @@ final_eco1_1,2026-12-26,1b8a12f,ECO (10_eco),14.7,0,8.0,0,0,13875,30.6,"ECO 1 on
 final_eco1_signoff_1,2026-12-26,1b8a12f,sign-off,20.9,0,7.8,0,0,13875,30.6,"whole sign-off of jpp_slice_eco1-final on final_eco1_1 with --record: SIGNOFF PASS, 29 passed; frozen 11 of 11, 240 added, 34 removed, 0 moved or resized, 463 nets rerouted; power_mw 98.53; skew 52.9 ps (own check)"
 base_eco1_signoff_1,2026-12-26,1b8a12f,sign-off,14.3,0,7.1,0,0,12477,28.2,"whole sign-off of jpp_slice_eco1-base on base_eco1_1 with --record: SIGNOFF PASS, 29 passed; frozen 11 of 11, 241 added, 37 removed, 0 moved or resized, 459 nets rerouted; power_mw 92.36; skew 57.5 ps (own check)"
 release_6,2026-12-26,1b8a12f,sign-off (four levels),14.3,0,7.1,0,0,12477,28.2,"make signoff SIGNOFF_ARGS=--release from a clean clone of 1ee9ced, 124 minutes: routed DEFs identical to base_run17, final_run9, base_eco1_1 and final_eco1_1; SIGNOFF PASS for base (28 passed), final (29), eco1-base (29) and eco1-final (29) with the record check; hand-off checks and own checks pass on all four; a clone of d91ea6e rebuilt both release 1.1 layouts beside it to the same DEFs"
+base_spare_1,2026-12-26,0668416,spare islands (11_spare),14.1,0,7.1,0,0,12624,27.7,"spare stage on base_eco1_1: 55 islands, 1,384 spare cells (1.57% of 87,964), farthest standard cell 18.4 um from a spare; 166 tie nets routed on M2-M3 with every other net held, 0 violations; only the tie nets differ from 10_eco; DEF f6d7b977 recorded"
+final_spare_1,2026-12-26,0668416,spare islands (11_spare),20.9,0,7.8,0,0,14033,30.1,"spare stage on final_eco1_1: 59 islands, 1,484 spare cells (1.50% of 98,605), farthest standard cell 18.4 um from a spare; 178 tie nets routed on M2-M3 with every other net held, 0 violations; only the tie nets differ from 10_eco; DEF d47dc894 recorded"
+spare_base_signoff_1,2026-12-26,0668416,sign-off,14.1,0,7.1,0,0,12624,27.7,"whole sign-off of jpp_slice_spare-base on base_spare_1 with --record: SIGNOFF PASS, 29 passed; frozen 11 of 11, 0 cells moved, resized or removed, 166 nets rerouted; equiv and rtl with no entry for the spares; power_mw 92.36; own checks 6 of 6 and the spare check pass (skew 57.5 ps)"
+spare_final_signoff_1,2026-12-26,0668416,sign-off,20.9,0,7.8,0,0,14033,30.1,"whole sign-off of jpp_slice_spare-final on final_spare_1 with --record: SIGNOFF PASS, 29 passed; frozen 11 of 11, 0 cells moved, resized or removed, 178 nets rerouted; power_mw 98.54; own checks 6 of 6 and the spare check pass (skew 52.9 ps)"
