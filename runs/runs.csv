@@ -58,3 +58,7 @@ base_spare_1,2026-12-26,0668416,spare islands (11_spare),14.1,0,7.1,0,0,12624,27
 final_spare_1,2026-12-26,0668416,spare islands (11_spare),20.9,0,7.8,0,0,14033,30.1,"spare stage on final_eco1_1: 59 islands, 1,484 spare cells (1.50% of 98,605), farthest standard cell 18.4 um from a spare; 178 tie nets routed on M2-M3 with every other net held, 0 violations; only the tie nets differ from 10_eco; DEF d47dc894 recorded"
 spare_base_signoff_1,2026-12-26,0668416,sign-off,14.1,0,7.1,0,0,12624,27.7,"whole sign-off of jpp_slice_spare-base on base_spare_1 with --record: SIGNOFF PASS, 29 passed; frozen 11 of 11, 0 cells moved, resized or removed, 166 nets rerouted; equiv and rtl with no entry for the spares; power_mw 92.36; own checks 6 of 6 and the spare check pass (skew 57.5 ps)"
 spare_final_signoff_1,2026-12-26,0668416,sign-off,20.9,0,7.8,0,0,14033,30.1,"whole sign-off of jpp_slice_spare-final on final_spare_1 with --record: SIGNOFF PASS, 29 passed; frozen 11 of 11, 0 cells moved, resized or removed, 178 nets rerouted; power_mw 98.54; own checks 6 of 6 and the spare check pass (skew 52.9 ps)"
+base_eco2_1,2026-12-26,7c6af6d,ECO 2 in metal (12_eco2),14.0,0,7.1,0,0,12624,27.7,"ECO 2 on base_spare_1: 15 cells of the copy's cones mapped onto 24 spare gates, with the spare flop, 3 launching and 3 channel buffers and 2 repeaters 33 spares used; no cell added, moved, resized or removed; 94 nets routed with every other net held, 0 violations, clknet_leaf_5__017213_ the only clock net; macro gate net +131.6 ps at SS"
+final_eco2_1,2026-12-26,7c6af6d,ECO 2 in metal (12_eco2),21.0,0,7.8,0,0,14033,30.1,"ECO 2 on final_spare_1: 13 cells mapped onto 25 spare gates, 34 spares used; no cell added, moved, resized or removed; 96 nets routed with every other net held, 0 violations, clknet_leaf_3__018244_ the only clock net; macro gate net +69.9 ps at SS"
+eco2_base_signoff_1,2026-12-26,b4f3683,sign-off,14.0,0,7.1,0,0,12624,27.7,"whole sign-off of jpp_slice_eco2-base on base_eco2_1 with --record: SIGNOFF PASS, 29 passed; frozen 11 of 11 with base_layers, 0 added, removed, moved or resized, 94 nets rerouted; coverage 100% and 99.5%, mutants 28 of 30 (control survivor 95 caught by the gating bench); power_mw 92.37; own checks 6 of 6 (skew 57.5 ps)"
+eco2_final_signoff_1,2026-12-26,b4f3683,sign-off,21.0,0,7.8,0,0,14033,30.1,"whole sign-off of jpp_slice_eco2-final on final_eco2_1 with --record: SIGNOFF PASS, 29 passed; frozen 11 of 11 with base_layers, 0 added, removed, moved or resized, 96 nets rerouted; coverage 100% and 99.5%, mutants 28 of 30; power_mw 98.55; own checks 6 of 6 (skew 52.5 ps)"

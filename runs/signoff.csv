@@ -79,6 +79,54 @@ jpp_slice_eco1-final,setup_slack_ns,0.020935
 jpp_slice_eco1-final,synth_cells,85527
 jpp_slice_eco1-final,timed_endpoints,65170
 jpp_slice_eco1-final,wire_length_um,1.09598e+06
+jpp_slice_eco2-base,bench_cycles,10210
+jpp_slice_eco2-base,bench_cycles_per_record,3
+jpp_slice_eco2-base,bench_gate_enable_reads,84
+jpp_slice_eco2-base,bench_idle_end_ns,9558.11
+jpp_slice_eco2-base,bench_idle_start_ns,7638.11
+jpp_slice_eco2-base,bench_latency_cycles,26
+jpp_slice_eco2-base,bench_load_end_ns,7630.14
+jpp_slice_eco2-base,bench_load_start_ns,1152.95
+jpp_slice_eco2-base,bench_macro_edges_free,0
+jpp_slice_eco2-base,bench_macro_edges_gated,0
+jpp_slice_eco2-base,bench_range_error_loads,77
+jpp_slice_eco2-base,bench_range_error_reads,226
+jpp_slice_eco2-base,cell_area_um2,12623.9
+jpp_slice_eco2-base,core_area_um2,50999.7
+jpp_slice_eco2-base,die_area_um2,53011.5
+jpp_slice_eco2-base,excepted_endpoints,0
+jpp_slice_eco2-base,exceptions,3
+jpp_slice_eco2-base,hold_slack_ns,0.007102
+jpp_slice_eco2-base,period_ns,0.9375
+jpp_slice_eco2-base,power_mw,92.3684
+jpp_slice_eco2-base,setup_slack_ns,0.013995
+jpp_slice_eco2-base,synth_cells,72759
+jpp_slice_eco2-base,timed_endpoints,60878
+jpp_slice_eco2-base,wire_length_um,1.02233e+06
+jpp_slice_eco2-final,bench_cycles,10210
+jpp_slice_eco2-final,bench_cycles_per_record,3
+jpp_slice_eco2-final,bench_gate_enable_reads,84
+jpp_slice_eco2-final,bench_idle_end_ns,9558.11
+jpp_slice_eco2-final,bench_idle_start_ns,7638.11
+jpp_slice_eco2-final,bench_latency_cycles,26
+jpp_slice_eco2-final,bench_load_end_ns,7630.14
+jpp_slice_eco2-final,bench_load_start_ns,1152.95
+jpp_slice_eco2-final,bench_macro_edges_free,0
+jpp_slice_eco2-final,bench_macro_edges_gated,0
+jpp_slice_eco2-final,bench_range_error_loads,77
+jpp_slice_eco2-final,bench_range_error_reads,226
+jpp_slice_eco2-final,cell_area_um2,14032.9
+jpp_slice_eco2-final,core_area_um2,50999.7
+jpp_slice_eco2-final,die_area_um2,53011.5
+jpp_slice_eco2-final,excepted_endpoints,0
+jpp_slice_eco2-final,exceptions,3
+jpp_slice_eco2-final,hold_slack_ns,0.007824
+jpp_slice_eco2-final,period_ns,0.9375
+jpp_slice_eco2-final,power_mw,98.5526
+jpp_slice_eco2-final,setup_slack_ns,0.02096
+jpp_slice_eco2-final,synth_cells,81041
+jpp_slice_eco2-final,timed_endpoints,65192
+jpp_slice_eco2-final,wire_length_um,1.09999e+06
 jpp_slice_spare-base,bench_cycles,10210
 jpp_slice_spare-base,bench_cycles_per_record,3
 jpp_slice_spare-base,bench_idle_end_ns,9558.11

@@ -19,6 +19,80 @@ the logic band along the south edge and the pin groups on the die edge.
 The full pictures of both revisions, with the M8 and M9 mesh, and their
 congestion and density maps are in [runs/images/](runs/images/).
 
+## Release 1.3
+
+This is release 1.3 of the block. It adds spare-cell islands to release
+1.2's ECO'd layouts of both revisions, which become the base-layer
+databases, and then makes ECO 2 on them as a metal-only change: no cell is
+added, moved, resized or removed. ECO 2 adds `GATE_ENABLE[5]`, 1 at
+power-up, which lets software keep all 18 macro clocks running if silicon
+shows a fault in the macro clock gating of release 1.1, and raises the ECO
+level in `ID` (0x4A50_0980 base, 0x4A50_1980 final), as the interface
+document states. The specification gives the island mix with its reason
+and the rules of ECO 2, and [eco/README.rst](eco/README.rst) the method.
+
+- The spare stage (`make spare-layout`, database `11_spare`) places islands
+  of scan flops, NAND2, NOR2, AOI/OAI 21 and 22, inverters and buffers in
+  sites that held fill, with every cell of `10_eco` kept, ties every input
+  to a low tie of its island, and routes only the tie nets, in a session
+  of its own with every other net held as special wiring, before splicing
+  them into the layout. Record: [runs/spares.rst](runs/spares.rst).
+- Both spare levels passed sign-off, and their routed DEF files are
+  recorded in [runs/layout_sums.txt](runs/layout_sums.txt) with those of
+  `9_final` and `10_eco` (`f6d7b977...` base, `d47dc894...` final). `make
+  spare-layout` fails when a rebuild differs, and `make layout-sums`
+  checks all six. These are the base layers of each revision.
+- ECO 2 (`make eco2-layout`, database `12_eco2`) applies
+  [eco/eco2.patch](eco/eco2.patch) after ECO 1's to a copy of the tree,
+  maps the cones that differ from the spare layout's netlist onto the spare
+  kinds by synthesis, assigns spare instances by distance, and connects
+  them in metal. Only the nets whose pins changed are routed, in the same
+  held session. Record: [runs/eco2.rst](runs/eco2.rst).
+
+The spare figures come from the layouts `base_spare_1` and `final_spare_1`
+(flow of commit 0668416), judged by the whole sign-off runs
+`spare_base_signoff_1` and `spare_final_signoff_1`; the ECO 2 figures from
+`base_eco2_1` and `final_eco2_1` (flow of commit 7c6af6d), judged by
+`eco2_base_signoff_1` and `eco2_final_signoff_1`. All four were run with
+`--record` into [runs/signoff.csv](runs/signoff.csv), and the own checks
+ran on each layout.
+
+![Base layout after ECO 2, the spares it used in yellow](runs/images/base_eco2_zoom.png)
+
+The west end of the band of `base_eco2_1`, below the first macro: the
+standard cells in green and the spare cells that ECO 2 used in yellow, most
+of them from the register island. The spare islands of both revisions are
+in [runs/images/](runs/images/) (`<revision>_spares.png`).
+
+| Target | Required | Spare, base | Spare, final | ECO 2, base | ECO 2, final | Run |
+| --- | --- | --- | --- | --- | --- | --- |
+| Sign-off under the same limits, both modes, every corner | SIGNOFF PASS | PASS, 29 passed | PASS, 29 passed | PASS, 29 passed | PASS, 29 passed | sign-off `jpp_slice_spare-<revision>`, `jpp_slice_eco2-<revision>` |
+| Cells moved, resized | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | sign-off `frozen` |
+| Cells added, removed | spares, fill alone; then 0, 0 | 1,384 spares, no cell removed | 1,484 spares, no cell removed | 0, 0 (33 spares used) | 0, 0 (34 spares used) | sign-off `frozen` (it counts 1,329 and 1,425: the unloaded high ties are not counted), stages |
+| Nets rerouted | ≤ 300 | 166 | 178 | 94 | 96 | sign-off `frozen` |
+| Clock nets rewired | none; the new flop's leaf only | none | none | `clknet_leaf_5__017213_` only | `clknet_leaf_3__018244_` only | stages' wiring reports |
+| Setup at SS, hold at FF | release 1.2 within 1 ps; then ≥ 0 | +14.1, +7.1 ps (release 1.2: +14.3, +7.1) | +20.9, +7.8 ps (the same) | +14.0, +7.1 ps; macro gate net +131.6 ps | +21.0, +7.8 ps; macro gate net +69.9 ps | sign-off `slack` |
+| Skew over every core sink, macro clock pins included | ≤ 80 ps | 57.5 ps | 52.9 ps | 57.5 ps | 52.5 ps | own `skew-check` |
+| Spares | 1 to 2%, every standard cell within 25 um; then spares alone | 1.57%, 18.4 um at most | 1.50%, 18.4 um at most | 33 spares, every used cell | 34 spares, every used cell | `make spare-check`, ECO 2 stage |
+| Parked slice, full load, TT, macros by their view (estimate) | ≤ 6 mW; ≤ 66 mW base, ≤ 72 mW final | 4.05, 57.28 mW (release 1.2: 4.05, 57.27) | 3.95, 63.55 mW (release 1.2: 3.95, 63.55) | 4.05, 57.29 mW; bit 5 at 0: 55.96, 107.17 mW | 3.95, 63.57 mW; bit 5 at 0: 55.86, 113.49 mW | `make spare-power-table`, `eco2-power-table`, `eco2-power-table-free` |
+| Latency, throughput | 26 cycles, 3.0 | 26, 3.0 | 26, 3.0 | 26, 3.0 with bit 5 at 1 and at 0 | 26, 3.0 with bit 5 at 1 and at 0 | sign-off `bench`, `make eco2-bench` |
+| Coverage, mutants | as release 1.2; then ≥ 90%, ≥ 85% | 100% and 99.5%, 28 of 30 | 100% and 99.5%, 28 of 30 | 100% and 99.5%, 28 of 30 | 100% and 99.5%, 28 of 30 | sign-off `coverage`, `mutants` |
+| Patched testbench on release 1.2's netlist | register, ID, reset and gating checks fail | - | - | each fails | each fails | `make eco2-bench-release` |
+| Workload with bit 5 at 0 on a planted fault (bit 5 to the chip enables) | fails | - | - | fails, both faults | fails, both faults | `make eco2-bench-fault` |
+
+Not done in this release: the release run. `make signoff` now signs off all
+eight levels and checks the DEF files against their records, but no run of
+it from a clean clone of one commit, with the locked files beside it, has
+been made, so release 1.3 is signed off level by level in the runs above
+and not yet as one release run. Release 1.2's release run (`release_6`) was
+made from a clone with no locked files beside it, so sign-off's `lock` was
+not applicable there; its patched testbench stopped at the first failing
+`ID` read on release 1.1's netlist, before its `RANGE_ERROR` checks. The
+`10_eco` layouts that this release starts from are release 1.2's (commit
+1ee9ced), and their DEF files match release 1.2's records (`373b9807...`,
+`08275059...`); release 1.2's own checkout was not rebuilt for this
+release.
+
 ## Release 1.2
 
 This is release 1.2 of the block: ECO 1 on release 1.1's routed layouts of
@@ -146,7 +220,22 @@ analysis's load, the view plus 36 mW.
 
 ## What is closed, estimated and open
 
-Closed: both revisions and both ECO'd revisions are signed off. The ECO'd
+Closed in release 1.3: both spare levels and both ECO 2 levels are
+signed off level by level (see the table above for what their runs gave),
+the spare layouts are recorded as the base layers, and ECO 2 adds, removes,
+moves and resizes no cell. A later make run rebuilt base's `9_final`,
+`10_eco` and `11_spare` to the recorded DEF files. ECO 2 leaves one new
+mutant survivor in sign-off (`~macro_gate_enable` stuck at 0 in the macro
+gates' test enable, which changes no output and only keeps the macro clocks
+gated with bit 5 at 0); the gating bench of `make eco2-bench` catches it. Open in release 1.3: the release run of all
+eight levels from one clean clone with the locked files beside it, and the
+hand-off views of the new levels, which `make spare-handoff` and `make
+eco2-handoff` write but which were not run for this release. The macro gate
+net of ECO 2 is launched at a control edge and taken at the next core edge
+by gates early on the tree, so about 140 ps of its period go to clock skew;
+its slack at SS is given in the ECO 2 record.
+
+Closed in release 1.2: both revisions and both ECO'd revisions are signed off. The ECO'd
 layouts keep every start cell in its place and size, their ports, pins, pin
 order, outline, supply-only layers and clock tree (the new flops aside), as
 their frozen tables check, and reroute 459 and 463 nets. The release 1.1
@@ -201,6 +290,31 @@ into the band at the first global placement for a cause not isolated
 testbench fails on release 1.1's netlist at its first `ID` read, before its
 `RANGE_ERROR` checks, and the ECO's legalizer moved new cells up to 14.7 um
 from their first places, since the band is full by the control registers.
+
+## Changes in release 1.3
+
+- Spare-cell islands (`flow/spare.tcl`, `scripts/spare_islands.py`): 55
+  and 59 islands, a register island at the west end of the band, ties
+  grouped by place; the spare check (`scripts/spare_check.py`) with five
+  bad copies that it must fail on.
+- Routing of a few nets on a routed layout with every other net held as
+  special wiring (`flow/route_held.tcl`), spliced into the layout's DEF
+  (`scripts/def_splice.py`), and a wiring compare with the start that fails
+  on any clock net or other net that should not change
+  (`scripts/wiring_diff.py`).
+- ECO 2 as `eco/eco2.patch` with its bench (runs `gate_enable` and
+  `workload_free_clocks`, the free-clock scene of the gating bench, a macro
+  clock probe that only the make targets compile in, and checks that run
+  on past a failure); the ECO 2 stage in metal (`flow/eco2.tcl`), the
+  mapping of its cones onto the spare kinds (`scripts/eco_remap.py`), and
+  the patch script's options for spares, complements and held ports.
+- Sign-off configurations `signoff/jpp_slice_spare.toml` and
+  `signoff/jpp_slice_eco2.toml` with frozen tables written from the stages'
+  records; `make signoff` signs off the levels of `SIGNOFF_LEVELS`, all
+  eight by default, and `make layout-sums` checks the recorded DEF files.
+- The own scan and skew checks leave out unused spare flops, whose clock
+  pin is tied low; the power table runs any workload (bit 5 at 0 for
+  ECO 2).
 
 ## Changes in release 1.2
 
@@ -266,7 +380,7 @@ itself uses OpenROAD's commands and KLayout for the GDS merge and pictures.
 
 | Command | What it does |
 | --- | --- |
-| `.ci/run` (runs `make ci`) | the landing checks: model self-tests, vector check, unit benches, the testbench under sign-off with coverage and mutants for both revisions, synthesis and layout through placement, the floorplan check, equivalence of the placed netlist, the early sign-off of the constraints, and the patched testbench of ECO 1 on the patched RTL of both revisions |
+| `.ci/run` (runs `make ci`) | the landing checks: model self-tests, vector check, unit benches, the testbench under sign-off with coverage and mutants for both revisions, synthesis and layout through placement, the floorplan check, equivalence of the placed netlist, the early sign-off of the constraints, and the patched testbenches of ECO 1 and ECO 2 on the patched RTL of both revisions |
 | `make synth` | synthesis (`build/<revision>/synth/`) |
 | `make layout-final layout-gds layout-images` | floorplan to routed, filled layout and GDS (`build/<revision>/layout/`) |
 | `make unit` | unit benches of the arithmetic against the model, and the clock gating bench |
@@ -276,7 +390,11 @@ itself uses OpenROAD's commands and KLayout for the GDS merge and pictures.
 | `make hold-classes` | the routed layout's hold buffers by the class of endpoint that they serve, with each class's hold need |
 | `make layout-eco ECO_SCRIPT=eco/timing_repair.tcl` | an ECO on the signed-off final database, timed with sign-off's parasitics ([eco/README.rst](eco/README.rst)) |
 | `make eco1-signoff-revision` | ECO 1 on the revision's release 1.1 layout: the patched copy, its synthesis, the ECO stage, `10_eco` with GDS, picture and hand-off views, then `signoff` and the own checks ([eco/README.rst](eco/README.rst) lists the steps) |
-| `make signoff` | both revisions from a clean checkout to GDS and hand-off views, then `signoff` and the own checks on each, then the same for both ECO'd revisions; `SIGNOFF_ARGS=--release` applies the release bars |
+| `make spare-signoff-revision` | the spare islands on the revision's ECO 1 layout: `11_spare` with GDS and hand-off views, the frozen table and DEF record checks, then `signoff` and the own checks with the spare check |
+| `make eco2-signoff-revision` | ECO 2 in metal on the revision's spare layout: the patched copy, its synthesis, the mapping onto the spares, `12_eco2` with GDS and hand-off views, then `signoff` and the own checks |
+| `make eco2-bench`, `eco2-bench-release`, `eco2-bench-fault` | the patched testbench of ECO 2 on the patched RTL, on release 1.2's netlists (which must fail its new checks), and on a planted fault |
+| `make layout-sums` | the routed DEF files of `9_final`, `10_eco` and `11_spare` against [runs/layout_sums.txt](runs/layout_sums.txt) |
+| `make signoff` | every level from a clean checkout to GDS and hand-off views, then `signoff` and the own checks on each: both revisions, both ECO 1 levels, both spare levels and both ECO 2 levels, and then `layout-sums`; `SIGNOFF_LEVELS` selects fewer levels, and `SIGNOFF_ARGS=--release` applies the release bars |
 
 `REVISION=final` selects the final revision. Outputs go to `build/`, which
 a checkout may link to a cache folder. The outline is fixed in
