@@ -921,8 +921,27 @@ Checks that failed on the way
 - The own scan and skew checks first failed on the unused spare flops; both
   now leave out a spare flop whose clock pin is on a tie net.
 
+- ``make eco2-equiv`` (the equivalence checker on the ECO'd netlist against
+  the patched RTL, in the copy) ended INCONCLUSIVE on base (exit 2). It
+  paired the registers by name or behaviour, found 15,544 points that its
+  random runs made differ with no trace at a port, and asked for the reset
+  to be named; ECO 1's run of the same target had proved its netlist. The
+  cause was not traced (the new register stands on ``spare_r0_flop_0``, of
+  another name, and no reset alone sets it, which may be part of it). It
+  stays a listed miss; sign-off's ``equiv`` and ``rtl`` passed on both
+  levels. The final revision's run was not made.
+
+Hand-off views and rebuilds
+---------------------------
+
+``make eco2-handoff`` wrote and checked the views of both ECO 2 levels
+(``build/eco2/<revision>/handoff/``): GDS, LEF, Liberty at three corners,
+netlists, SPEF, and both sets of constraints, with the timing compare of
+the standalone constraints. Its make runs rebuilt both ``12_eco2`` layouts
+from the spare stage on, each to the DEF file that sign-off had judged.
+
 Not done
 --------
 
-The hand-off views of the ECO 2 levels and the release run of all eight
-levels are listed as open in the README.
+The release run of all eight levels from one clean clone is open, as the
+README states.

@@ -185,6 +185,11 @@ first run of the scan and skew checks failed on the unused spare flops,
 which are in no chain and on no clock; both checks now leave out a spare
 flop whose clock pin is on a tie net, and say how many.
 
+``make spare-handoff`` wrote and checked the hand-off views of both spare
+levels (``build/spare/<revision>/handoff/``), and its make runs rebuilt
+``9_final``, ``10_eco`` and ``11_spare`` of both revisions from their stages
+to the recorded DEF files (``make layout-sums`` passed on all six).
+
 Recorded DEF files
 ------------------
 

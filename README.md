@@ -223,14 +223,23 @@ analysis's load, the view plus 36 mW.
 Closed in release 1.3: both spare levels and both ECO 2 levels are
 signed off level by level (see the table above for what their runs gave),
 the spare layouts are recorded as the base layers, and ECO 2 adds, removes,
-moves and resizes no cell. A later make run rebuilt base's `9_final`,
-`10_eco` and `11_spare` to the recorded DEF files. ECO 2 leaves one new
+moves and resizes no cell. The make runs of the hand-off views rebuilt
+`9_final`, `10_eco`, `11_spare` and `12_eco2` of both revisions from their
+stages, each to the same DEF file as before, and `make layout-sums` then
+passed on all six recorded files (`12_eco2.def`: `bedd687e...` base,
+`72d80f49...` final, the files that sign-off judged). ECO 2 leaves one new
 mutant survivor in sign-off (`~macro_gate_enable` stuck at 0 in the macro
 gates' test enable, which changes no output and only keeps the macro clocks
-gated with bit 5 at 0); the gating bench of `make eco2-bench` catches it. Open in release 1.3: the release run of all
-eight levels from one clean clone with the locked files beside it, and the
-hand-off views of the new levels, which `make spare-handoff` and `make
-eco2-handoff` write but which were not run for this release. The macro gate
+gated with bit 5 at 0); the gating bench of `make eco2-bench` catches it.
+`make eco2-equiv`, our own equivalence run on the ECO'd base netlist, ended
+inconclusive (15,544 points that its random runs made differ, no trace at a
+port, the reset to be named); its cause was not traced, and sign-off's
+`equiv` and `rtl` passed on both ECO 2 levels. Open in release 1.3: the release run of all
+eight levels from one clean clone with the locked files beside it. The
+hand-off views of the four new levels were written and checked by `make
+spare-handoff` and `make eco2-handoff` (GDS, LEF, Liberty, timing and
+constraint checks passed) into `build/spare/<revision>/handoff/` and
+`build/eco2/<revision>/handoff/`. The macro gate
 net of ECO 2 is launched at a control edge and taken at the next core edge
 by gates early on the tree, so about 140 ps of its period go to clock skew;
 its slack at SS is given in the ECO 2 record.
