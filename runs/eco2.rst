@@ -929,7 +929,9 @@ Checks that failed on the way
   cause was not traced (the new register stands on ``spare_r0_flop_0``, of
   another name, and no reset alone sets it, which may be part of it). It
   stays a listed miss; sign-off's ``equiv`` and ``rtl`` passed on both
-  levels. The final revision's run was not made.
+  levels. A second run by hand with both resets named and held for four
+  cycles was still searching after 1,500 s and was stopped, so it decided
+  nothing either. The final revision's run was not made.
 
 Hand-off views and rebuilds
 ---------------------------
