@@ -134,9 +134,37 @@ eco2-power-table-free: eco2-synth
 eco2-own-checks-negative: eco2-synth
 	$(MAKE) own-checks-negative $(ECO2_CHECK_VARS)
 
-# equivalence of the ECO'd netlist with the patched RTL, in the copy
+# equivalence of the ECO'd netlist with the patched RTL, in the copy. The
+# checker pairs registers by name or behaviour, and the spare flop that holds
+# GATE_ENABLE[5] pairs by neither (its run on the netlist as written ended
+# with no answer), so it reads a copy in which each used spare flop has the
+# name of its register, as the ECO stage's log records. Only instance names
+# differ from the layout's netlist.
+ECO2_NAMED := $(ECO2_LAYOUT)/12_eco2_named.v
+
 eco2-equiv: eco2-synth
-	$(MAKE) -C $(ECO2_TREE) REVISION=$(REVISION) equiv-placed PLACED_NETLIST=$(realpath $(ECO2_LAYOUT)/12_eco2.v)
+	python3 scripts/eco_flop_names.py --log $(ECO2_LAYOUT)/12_eco2_place.log \
+	  --netlist $(ECO2_LAYOUT)/12_eco2.v --output $(ECO2_NAMED)
+	$(MAKE) -C $(ECO2_TREE) REVISION=$(REVISION) equiv-placed PLACED_NETLIST=$$(realpath $(ECO2_NAMED))
+
+# The renaming fails on a log that records no flop, on a record line that it
+# can't read, and on a netlist without the spare.
+ECO2_NAMES_BAD := $(ECO2_LAYOUT)/names_negative
+
+eco2-equiv-names-negative:
+	@mkdir -p $(ECO2_NAMES_BAD)
+	grep -v ' for flop ' $(ECO2_LAYOUT)/12_eco2_place.log > $(ECO2_NAMES_BAD)/no_flop.log
+	sed 's/\( for flop [^,]*\),/\1/' $(ECO2_LAYOUT)/12_eco2_place.log > $(ECO2_NAMES_BAD)/unread.log
+	python3 scripts/eco_flop_names.py --log $(ECO2_LAYOUT)/12_eco2_place.log \
+	  --netlist $(ECO2_LAYOUT)/12_eco2.v --output $(ECO2_NAMES_BAD)/named.v
+	@status=0; \
+	for case in "no_flop.log 12_eco2.v" "unread.log 12_eco2.v" "12_eco2_place.log named.v"; do \
+	  set -- $$case; log=$(ECO2_NAMES_BAD)/$$1; netlist=$(ECO2_NAMES_BAD)/$$2; \
+	  [ -f $$log ] || log=$(ECO2_LAYOUT)/$$1; [ -f $$netlist ] || netlist=$(ECO2_LAYOUT)/$$2; \
+	  if python3 scripts/eco_flop_names.py --log $$log --netlist $$netlist --output $(ECO2_NAMES_BAD)/out.v; then \
+	    echo "FAIL the renaming passed $$1 with $$2"; status=1; \
+	  else echo "PASS the renaming fails on $$1 with $$2"; fi; \
+	done; exit $$status
 
 eco2-signoff-revision:
 	$(MAKE) eco2-synth
@@ -147,7 +175,7 @@ eco2-signoff-revision:
 	$(MAKE) eco2-own-checks || status=1; \
 	exit $$status
 
-.PHONY: eco2-handoff eco2-own-checks eco2-power-table eco2-power-table-free eco2-own-checks-negative eco2-equiv eco2-signoff-revision
+.PHONY: eco2-handoff eco2-own-checks eco2-power-table eco2-power-table-free eco2-own-checks-negative eco2-equiv eco2-equiv-names-negative eco2-signoff-revision
 
 # the ECO'd layout with the spares that it used marked
 $(ECO2_LAYOUT)/images/12_eco2.png: scripts/mark_image.tcl $(ECO2_LAYOUT)/12_eco2.def $(ECO2_LAYOUT)/12_eco2_place.odb
