@@ -328,7 +328,8 @@ for ECO 2.
        ``11_spare`` differs, and the spare stage is not changed again.
        ECO 2 starts from the recorded database. An ECO that lacks a cell
        takes farther spares or fails, and the miss is recorded.
-     - the release run's DEF checks (``make layout-sums``); the ECO 2
+     - the release run's DEF checks (``make layout-sums`` in
+       ``release_7``); the ECO 2
        record's list of the spares used, with their distances
    * - R15
      - A control reset alone dropped the workaround while the macros were
@@ -352,7 +353,8 @@ for ECO 2.
      - serious
      - ``make signoff`` signs off all eight levels. ``SIGNOFF_LEVELS``
        selects fewer for a working run.
-     - the release run of release 1.3
+     - the release run of release 1.3 (``release_7``), which signed off
+       all eight levels and checked the six recorded DEF files
    * - R17
      - The router was expected to lay only the changed nets. On a routed
        database it also moves neighbouring wires and clock trunks, whatever

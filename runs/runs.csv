@@ -62,3 +62,4 @@ base_eco2_1,2026-12-26,7c6af6d,ECO 2 in metal (12_eco2),14.0,0,7.1,0,0,12624,27.
 final_eco2_1,2026-12-26,7c6af6d,ECO 2 in metal (12_eco2),21.0,0,7.8,0,0,14033,30.1,"ECO 2 on final_spare_1: 13 cells mapped onto 25 spare gates, 34 spares used; no cell added, moved, resized or removed; 96 nets routed with every other net held, 0 violations, clknet_leaf_3__018244_ the only clock net; macro gate net +69.9 ps at SS"
 eco2_base_signoff_1,2026-12-26,b4f3683,sign-off,14.0,0,7.1,0,0,12624,27.7,"whole sign-off of jpp_slice_eco2-base on base_eco2_1 with --record: SIGNOFF PASS, 29 passed; frozen 11 of 11 with base_layers, 0 added, removed, moved or resized, 94 nets rerouted; coverage 100% and 99.5%, mutants 28 of 30 (control survivor 95 caught by the gating bench); power_mw 92.37; own checks 6 of 6 (skew 57.5 ps)"
 eco2_final_signoff_1,2026-12-26,b4f3683,sign-off,21.0,0,7.8,0,0,14033,30.1,"whole sign-off of jpp_slice_eco2-final on final_eco2_1 with --record: SIGNOFF PASS, 29 passed; frozen 11 of 11 with base_layers, 0 added, removed, moved or resized, 96 nets rerouted; coverage 100% and 99.5%, mutants 28 of 30; power_mw 98.55; own checks 6 of 6 (skew 52.5 ps)"
+release_7,2026-12-27,6f3f139,sign-off (eight levels),14.0,0,7.1,0,0,12624,27.7,"make signoff SIGNOFF_ARGS=--release from a clean clone of 6f3f139 beside the locked limits: routed DEFs identical to base_run17, final_run9, base_eco1_1, final_eco1_1, base_spare_1, final_spare_1, base_eco2_1 and final_eco2_1; SIGNOFF PASS at all eight levels with lock and record checks, own checks and hand-off checks passing; first pass 272 minutes, stopped by a full disk in the eco2-final sign-off, which release_7b ran again in the same clone (29 minutes); figures of eco2-base; a clone of 1ee9ced rebuilt both 9_final and both 10_eco layouts beside it to the same DEFs"

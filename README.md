@@ -80,18 +80,35 @@ in [runs/images/](runs/images/) (`<revision>_spares.png`).
 | Patched testbench on release 1.2's netlist | register, ID, reset and gating checks fail | - | - | each fails | each fails | `make eco2-bench-release` |
 | Workload with bit 5 at 0 on a planted fault (bit 5 to the chip enables) | fails | - | - | fails, both faults | fails, both faults | `make eco2-bench-fault` |
 
-Not done in this release: the release run. `make signoff` now signs off all
-eight levels and checks the DEF files against their records, but no run of
-it from a clean clone of one commit, with the locked files beside it, has
-been made, so release 1.3 is signed off level by level in the runs above
-and not yet as one release run. Release 1.2's release run (`release_6`) was
-made from a clone with no locked files beside it, so sign-off's `lock` was
-not applicable there; its patched testbench stopped at the first failing
-`ID` read on release 1.1's netlist, before its `RANGE_ERROR` checks. The
-`10_eco` layouts that this release starts from are release 1.2's (commit
-1ee9ced), and their DEF files match release 1.2's records (`373b9807...`,
-`08275059...`); release 1.2's own checkout was not rebuilt for this
-release.
+Release 1.3 is commit 6f3f139. Its release run `release_7`
+([runs/release_7.rst](runs/release_7.rst)) is `make signoff
+SIGNOFF_ARGS=--release` on a clean clone of that commit, with the locked
+limits beside it as CI has them, so that sign-off's `lock` check ran at
+every level. It rebuilt all eight layouts (both
+revisions of release 1.1, both after ECO 1, both spare layouts and both
+after ECO 2) to the DEF files that the figures above come from, wrote and
+checked the hand-off views of each, and gave SIGNOFF PASS under the release
+bars at all eight levels, with sign-off's `record` check matching
+[runs/signoff.csv](runs/signoff.csv) and the own checks passing at each;
+`make layout-sums` then passed on all six recorded DEF files. The run was
+not one uninterrupted make call: after 272 minutes, with seven levels
+signed off, the disk filled during the sign-off of `jpp_slice_eco2-final`
+(its `rtl` check could not write its database), and that level's sign-off
+was run again whole in the same clone (`SIGNOFF_LEVELS=eco2-final`, with
+every stage found up to date). Later commits
+change records and documents and add the renaming of `make eco2-equiv` (a
+make target and a script); none of them changes a file that synthesis, a
+layout stage or sign-off reads.
+
+Release 1.2 (commit 1ee9ced) still builds: a clean clone of it rebuilt both
+`9_final` and both `10_eco` layouts beside `release_7` to its recorded DEF
+files (`68e05854...`, `b6a898a8...`, `373b9807...`, `08275059...`); only
+sign-off's `parasitics` check, which the ECO stage reads, was run there,
+not its whole sign-off. Two loose ends of release 1.2 stay as they were:
+its release run (`release_6`) was made from a clone with no locked files
+beside it, so sign-off's `lock` was not applicable there, and its patched
+testbench stopped at the first failing `ID` read on release 1.1's netlist,
+before its `RANGE_ERROR` checks. The ECO 2 bench runs on past a failure.
 
 ## Release 1.2
 
@@ -231,11 +248,15 @@ passed on all six recorded files (`12_eco2.def`: `bedd687e...` base,
 mutant survivor in sign-off (`~macro_gate_enable` stuck at 0 in the macro
 gates' test enable, which changes no output and only keeps the macro clocks
 gated with bit 5 at 0); the gating bench of `make eco2-bench` catches it.
-`make eco2-equiv`, our own equivalence run on the ECO'd base netlist, ended
-inconclusive (15,544 points that its random runs made differ, no trace at a
-port, the reset to be named); its cause was not traced, and sign-off's
-`equiv` and `rtl` passed on both ECO 2 levels. Open in release 1.3: the release run of all
-eight levels from one clean clone with the locked files beside it. The
+`make eco2-equiv`, our own equivalence run, proves both ECO 2 netlists
+equal to the patched RTL on a copy in which the spare flop that holds
+`GATE_ENABLE[5]` has its register's name (only that instance name
+differs); on the netlist as written its first run on base had ended with
+no answer, because the checker paired that flop by neither name nor
+behaviour ([runs/eco2.rst](runs/eco2.rst)). Sign-off's `equiv` and `rtl`
+passed on both ECO 2 levels. The release run `release_7` signed off all
+eight levels from one clean clone of commit 6f3f139, with the locked
+limits beside it. The
 hand-off views of the four new levels were written and checked by `make
 spare-handoff` and `make eco2-handoff` (GDS, LEF, Liberty, timing and
 constraint checks passed) into `build/spare/<revision>/handoff/` and
