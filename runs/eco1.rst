@@ -403,7 +403,7 @@ Checks of the checks
 - ``make eco1-bench-release`` fails when pointed at the ECO'd netlists, whose
   ``range_error`` run passes from an all-X start on both revisions.
 - ``make eco1-equiv``: the equivalence checker proved both ECO'd netlists
-  equal to the patched RTL (``EQUIVALENT``, scan held at 0).
+  equal to the patched RTL (exit 0, scan held at 0).
 
 Not checked or open
 -------------------

@@ -922,26 +922,27 @@ Checks that failed on the way
   now leave out a spare flop whose clock pin is on a tie net.
 
 - ``make eco2-equiv`` (the equivalence checker on the ECO'd netlist against
-  the patched RTL, in the copy) first ended INCONCLUSIVE on base (exit 2).
-  It paired the registers by name or behaviour, found 15,544 points that
-  its random runs made differ with no trace at a port, listed
-  ``spare_r0_flop_0`` as a register without partner and the RTL's
-  ``u_control_regs.macro_gate_enable`` as one without partner that stayed
-  constant in its runs, and asked for the reset to be named. A run by hand
-  with both resets named was stopped undecided after 1,500 s. The cause
-  was the pairing: the register stands on a spare flop, whose name pairs
-  with nothing, and the checker's random runs held the RTL register
-  constant, so its behaviour paired it with nothing either. ``make eco2-equiv`` now reads a copy of the
-  netlist, written by ``scripts/eco_flop_names.py`` from the ECO stage's
-  own record (``eco2: used spare_r0_flop_0 SDFHx1_ASAP7_75t_R for flop
-  u_control_regs.macro_gate_enable$_DFFE_PP_``), in which that one
-  instance has its register's name; only the instance name differs, so a
-  proof of the copy holds for the layout's netlist. With it the checker
-  proved both revisions' ECO 2 netlists equal to the patched RTL (exit 0,
-  EQUIVALENT, mode replace with free registers, ``scan_en`` held at 0,
-  under a minute of search each). ``make eco2-equiv-names-negative``
-  shows the renaming failing on a log that records no flop, on a record
-  line that it can't read, and on a netlist without the spare.
+  the patched RTL, in the copy) first ended with no answer on base (exit
+  2). It paired the registers by name or behaviour, found 15,544 points
+  that its random runs made differ with no trace at a port, found no
+  partner for ``spare_r0_flop_0`` nor for the RTL's
+  ``u_control_regs.macro_gate_enable`` (which stayed constant in its
+  runs), and asked for the reset to be named. A run by hand with both
+  resets named was stopped undecided after 1,500 s. The cause was the
+  pairing: the register stands on a spare flop, whose name pairs with
+  nothing, and the checker's random runs held the RTL register constant,
+  so its behaviour paired it with nothing either. ``make eco2-equiv`` now
+  reads a copy of the netlist, written by ``scripts/eco_flop_names.py``
+  from the ECO stage's own record (``eco2: used spare_r0_flop_0
+  SDFHx1_ASAP7_75t_R for flop u_control_regs.macro_gate_enable$_DFFE_PP_``),
+  in which that one instance has its register's name; only the instance
+  name differs, so a proof of the copy holds for the layout's netlist.
+  With it the checker proved both revisions' ECO 2 netlists equal to the
+  patched RTL (exit 0, under the same job as ECO 1's run: registers free
+  to be merged, ``scan_en`` held at 0, under a minute of search each).
+  ``make eco2-equiv-names-negative`` shows the renaming failing on a log
+  that records no flop, on a record line that it can't read, and on a
+  netlist without the spare.
 
 Hand-off views and rebuilds
 ---------------------------
