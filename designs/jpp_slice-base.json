@@ -62,7 +62,9 @@
       "+test=gates",
       "+test=reset_core",
       "+test=reset_ctrl",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=range_error",
+      "+test=gate_enable"
     ]
   },
   "spec": "doc/specification.rst",

@@ -35,7 +35,8 @@ module jpp_control_regs #(
   output logic [1:0]                     status_clear_bits,
   input  logic                           busy,
   input  logic                           core_in_reset,
-  input  logic [1:0]                     sticky_error
+  input  logic [1:0]                     sticky_error,
+  input  logic [31:0]                    range_report
 );
 
   import jpp_pkg::*;
@@ -46,8 +47,10 @@ module jpp_control_regs #(
   localparam logic [9:0] TIME_BASE = 10'h002;
   localparam logic [9:0] GATE_ENABLE = 10'h003;
   localparam logic [9:0] STATUS = 10'h004;
+  localparam logic [9:0] RANGE_ERROR = 10'h005;
 
-  localparam logic [31:0] ID_VALUE = {16'h4A50, jpp_revision_pkg::REVISION, 2'b00, 10'(ENTRIES)};
+  localparam logic [31:0] ID_VALUE = {16'h4A50, LAYOUT_GENERATION, jpp_revision_pkg::REVISION, REGISTER_LEVEL,
+                                     10'(ENTRIES)};
   localparam logic [COUNT_BITS-1:0] ENTRY_LIMIT = COUNT_BITS'(ENTRIES);
 
   logic aw_accept;
@@ -115,7 +118,12 @@ module jpp_control_regs #(
     if (!ctrl_reset_n) begin
       resident_count <= '0;
       time_base <= '0;
-      gate_enable <= '1;
+      gate_enable[GATE_COUNT-2:0] <= '1;
+      // The macro clock gating is set only at a control edge that finds both
+      // registered resets active; either reset alone keeps it.
+      if (core_in_reset) begin
+        gate_enable[GATE_MACRO] <= 1'b1;
+      end
       status_clear_strobe <= 1'b0;
     end else begin
       if (write_fire && write_address == RESIDENT_COUNT) begin
@@ -144,6 +152,7 @@ module jpp_control_regs #(
       TIME_BASE: read_value = {24'd0, time_base};
       GATE_ENABLE: read_value = 32'(gate_enable);
       STATUS: read_value = {22'd0, sticky_error, 6'd0, core_in_reset, busy};
+      RANGE_ERROR: read_value = range_report;
       default: read_value = '0;
     endcase
   end

@@ -40,13 +40,21 @@ package jpp_pkg;
   localparam int C5_LSB = C4_LSB + C4_BITS;
   localparam int COEFFICIENT_BITS = C5_LSB + C5_BITS;
 
-  // datapath clock gates, one bit each in the gate enable register
+  // clock gates, one bit each in the gate enable register: the datapath's
+  // gates, then the macro clock gating of the record store, the last bit
   localparam int GATE_STORE = 0;
   localparam int GATE_REFILL = 1;
   localparam int GATE_STEP = 2;
   localparam int GATE_LANE = 3;
   localparam int GATE_OUTPUT = 4;
-  localparam int GATE_COUNT = 5;
+  localparam int GATE_MACRO = 5;
+  localparam int GATE_COUNT = 6;
+
+  // identification word: ID[15:13] the layout generation (0 for every
+  // release 1.x layout, 1 from release 2.0), ID[12] the revision, ID[11:10]
+  // the register level
+  localparam logic [2:0] LAYOUT_GENERATION = 3'd1;
+  localparam logic [1:0] REGISTER_LEVEL = 2'd2;
 
   // request handshake to first pred_valid, in core cycles
   localparam int LATENCY = 26;

@@ -11,6 +11,7 @@ module jpp_record_store #(
   input  logic                            refill_clk,
   input  logic                            core_reset_n,
   input  logic                            scan_en,
+  input  logic                            macro_gate_enable,
 
   input  logic                            read_next,
   input  logic [jpp_pkg::ENTRY_BITS-1:0]  read_next_entry,
@@ -41,11 +42,15 @@ module jpp_record_store #(
   logic [THIRD_BITS-1:0] macro_write_data [3];
   logic [THIRD_BITS-1:0] read_data [ROWS][3];
   logic [THIRD_BITS-1:0] selected [3];
+  logic macro_test_enable;
 
   // arbitration
   assign read_row = read_next_entry[ENTRY_BITS-1:ADDRESS_BITS];
   assign write_row = write_entry[ENTRY_BITS-1:ADDRESS_BITS];
   assign write_grant = write_request & ~(read_next & (read_row == write_row));
+
+  // test enable of every macro gate
+  assign macro_test_enable = scan_en | ~macro_gate_enable;
 
   // macros
   // A read of the next cycle blocks every write to its row, so the write
@@ -76,16 +81,17 @@ module jpp_record_store #(
         address <= read_hit ? read_next_entry[ADDRESS_BITS-1:0] : write_entry[ADDRESS_BITS-1:0];
       end
 
-      // The macro's clock runs only in the cycles in which it is read or
-      // written: the gate's enable is the flop that drives its chip enable.
-      // The gate has no software bit and no opening in reset, since no flop
-      // stands behind it; scan_en opens it in shift, as every gate.
+      // While GATE_ENABLE[5] is 1, the macro's clock runs only in the cycles
+      // in which it is read or written: the gate's enable is the flop that
+      // drives its chip enable. The gate has no opening in reset, since no
+      // flop stands behind it. Its test enable opens it in shift, as every
+      // gate, and while GATE_ENABLE[5] is 0.
       logic macro_clk;
 
       jpp_clock_gate u_macro_gate (
         .clk(clk),
         .enable(chip_enable),
-        .test_enable(scan_en),
+        .test_enable(macro_test_enable),
         .gated_clk(macro_clk)
       );
 

@@ -25,6 +25,8 @@ module jpp_request_sequencer #(
   output logic [63:0]                    record_time,
   output logic signed [7:0]              record_time_base,
   output logic                           range_error,
+  output logic [jpp_pkg::ENTRY_BITS-1:0] held_first,
+  output logic [jpp_pkg::ENTRY_BITS-1:0] held_last,
   output logic                           busy
 );
 
@@ -119,5 +121,11 @@ module jpp_request_sequencer #(
   end
 
   assign busy = active | reading | capturing | record_valid;
+
+  // The request whose range check is registered in range_error. In the cycle
+  // after the accepting edge the sequencer is still idle, so last_entry holds
+  // req_last and next_entry holds req_first + 1 (modulo 512).
+  assign held_first = next_entry - 1'b1;
+  assign held_last = last_entry;
 
 endmodule

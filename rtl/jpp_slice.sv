@@ -85,6 +85,9 @@ module jpp_slice #(
   logic [63:0] record_time;
   logic signed [7:0] record_time_base;
   logic range_error;
+  logic [ENTRY_BITS-1:0] range_first;
+  logic [ENTRY_BITS-1:0] range_last;
+  logic [31:0] range_report;
   logic sequencer_busy;
 
   logic write_request;
@@ -199,7 +202,8 @@ module jpp_slice #(
     .status_clear_bits(status_clear_bits),
     .busy(busy),
     .core_in_reset(~core_reset_n),
-    .sticky_error(sticky_error)
+    .sticky_error(sticky_error),
+    .range_report(range_report)
   );
 
   jpp_status u_status (
@@ -207,11 +211,14 @@ module jpp_slice #(
     .core_reset_n(core_reset_n),
     .ctrl_clk_en(ctrl_clk_en),
     .range_error(range_error),
+    .range_first(range_first),
+    .range_last(range_last),
     .refill_error(refill_error),
     .busy_in(sequencer_busy | writer_busy | step_busy | lane_busy | output_busy),
     .status_clear_strobe(status_clear_strobe),
     .status_clear_bits(status_clear_bits),
     .sticky_error(sticky_error),
+    .range_report(range_report),
     .busy(busy)
   );
 
@@ -236,6 +243,8 @@ module jpp_slice #(
     .record_time(record_time),
     .record_time_base(record_time_base),
     .range_error(range_error),
+    .held_first(range_first),
+    .held_last(range_last),
     .busy(sequencer_busy)
   );
 
@@ -268,6 +277,7 @@ module jpp_slice #(
     .refill_clk(refill_clk),
     .core_reset_n(core_reset_n),
     .scan_en(scan_en),
+    .macro_gate_enable(gate_enable[GATE_MACRO]),
     .read_next(read_next),
     .read_next_entry(read_next_entry),
     .write_request(write_request),

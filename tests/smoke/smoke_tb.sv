@@ -72,6 +72,11 @@ module smoke_tb;
   logic [COUNT_BITS-1:0] resident_count;
   logic signed [7:0] time_base;
   logic [GATE_COUNT-1:0] gate_enable;
+  logic macro_gate_enable;
+  logic [ENTRY_BITS-1:0] range_first;
+  logic [ENTRY_BITS-1:0] range_last;
+  logic [31:0] range_report;
+  logic [31:0] race_report;
   logic status_clear_strobe;
   logic [1:0] status_clear_bits;
   logic [1:0] sticky_error;
@@ -162,11 +167,13 @@ module smoke_tb;
     .resident_count(resident_count),
     .time_base(time_base),
     .gate_enable(gate_enable),
+    .macro_gate_enable(macro_gate_enable),
     .status_clear_strobe(status_clear_strobe),
     .status_clear_bits(status_clear_bits),
     .busy(busy),
     .core_in_reset(~core_reset_n),
-    .sticky_error(sticky_error)
+    .sticky_error(sticky_error),
+    .range_report(range_report)
   );
 
   jpp_status u_status (
@@ -174,11 +181,14 @@ module smoke_tb;
     .core_reset_n(core_reset_n),
     .ctrl_clk_en(ctrl_clk_en),
     .range_error(range_error),
+    .range_first(range_first),
+    .range_last(range_last),
     .refill_error(refill_error),
     .busy_in(sequencer_busy | writer_busy | output_busy),
     .status_clear_strobe(status_clear_strobe),
     .status_clear_bits(status_clear_bits),
     .sticky_error(sticky_error),
+    .range_report(range_report),
     .busy(busy)
   );
 
@@ -202,6 +212,8 @@ module smoke_tb;
     .record_time(record_time),
     .record_time_base(record_time_base),
     .range_error(range_error),
+    .held_first(range_first),
+    .held_last(range_last),
     .busy(sequencer_busy)
   );
 
@@ -234,6 +246,7 @@ module smoke_tb;
     .refill_clk(refill_clk),
     .core_reset_n(core_reset_n),
     .scan_en(scan_en),
+    .macro_gate_enable(macro_gate_enable),
     .read_next(read_next),
     .read_next_entry(read_next_entry),
     .write_request(write_request),
@@ -309,11 +322,14 @@ module smoke_tb;
     .core_reset_n(core_reset_n),
     .ctrl_clk_en(ctrl_clk_en),
     .range_error(race_range_error),
+    .range_first('0),
+    .range_last('0),
     .refill_error(race_refill_error),
     .busy_in(1'b0),
     .status_clear_strobe(race_strobe),
     .status_clear_bits(race_bits),
     .sticky_error(race_sticky),
+    .range_report(race_report),
     .busy(race_busy)
   );
 
@@ -710,10 +726,10 @@ module smoke_tb;
   endtask
 
   task automatic test_registers();
-    expect_register(ID_ADDRESS, {16'h4A50, jpp_revision_pkg::REVISION, 2'b00, 10'(ENTRIES)}, "ID");
+    expect_register(ID_ADDRESS, {16'h4A50, jpp_pkg::LAYOUT_GENERATION, jpp_revision_pkg::REVISION, jpp_pkg::REGISTER_LEVEL, 10'(ENTRIES)}, "ID");
     expect_register(COUNT_ADDRESS, 32'd0, "RESIDENT_COUNT after reset");
     expect_register(TIME_BASE_ADDRESS, 32'd0, "TIME_BASE after reset");
-    expect_register(GATE_ADDRESS, 32'h1F, "GATE_ENABLE after reset");
+    expect_register(GATE_ADDRESS, 32'h3F, "GATE_ENABLE after reset");
     expect_register(STATUS_ADDRESS, 32'd0, "STATUS after reset");
 
     axi_write(COUNT_ADDRESS, 32'd100, 4'hF, 0);
@@ -731,12 +747,12 @@ module smoke_tb;
     expect_register(TIME_BASE_ADDRESS, 32'hF6, "TIME_BASE, AW after W, lane 0 off");
     axi_write(GATE_ADDRESS, 32'h0A, 4'h1, 0);
     expect_register(GATE_ADDRESS, 32'h0A, "GATE_ENABLE written");
-    axi_write(GATE_ADDRESS, 32'h1F, 4'h1, 0);
+    axi_write(GATE_ADDRESS, 32'h3F, 4'h1, 0);
 
     axi_write(12'h100, 32'hFFFF_FFFF, 4'hF, 0);
     expect_register(12'h100, 32'd0, "unmapped address");
     expect_register(COUNT_ADDRESS, 32'h100, "RESIDENT_COUNT after an unmapped write");
-    expect_register(12'h014, 32'd0, "address past STATUS");
+    expect_register(12'h018, 32'd0, "address past RANGE_ERROR");
 
     // a read taken at the edge of a write returns the old value
     ctrl_edge();
@@ -877,7 +893,7 @@ module smoke_tb;
   endtask
 
   task automatic test_forced_clocks();
-    axi_write(GATE_ADDRESS, 32'h00, 4'hF, 0);
+    axi_write(GATE_ADDRESS, 32'h20, 4'hF, 0);
     fork
       begin
         send_request(0, 20, 64'd5);
@@ -888,7 +904,7 @@ module smoke_tb;
     settle();
     send_request(190, 205, 64'd7);
     settle();
-    axi_write(GATE_ADDRESS, 32'h1F, 4'hF, 0);
+    axi_write(GATE_ADDRESS, 32'h3F, 4'hF, 0);
   endtask
 
   task automatic test_refill_under_reads();
@@ -939,7 +955,7 @@ module smoke_tb;
     ctrl_rst_n = 1'b1;
     settle();
     expect_register(COUNT_ADDRESS, 32'd0, "RESIDENT_COUNT reset by ctrl reset");
-    expect_register(GATE_ADDRESS, 32'h1F, "GATE_ENABLE reset by ctrl reset");
+    expect_register(GATE_ADDRESS, 32'h3F, "GATE_ENABLE reset by ctrl reset, bit 5 kept");
     axi_read(ID_ADDRESS, data);
     check(data[31:16] == 16'h4A50, "AXI works after ctrl reset");
   endtask

@@ -23,10 +23,11 @@ module tb_gating;
   localparam int CORE_RESET = 4;
   localparam int CTRL_RESET = 5;
   localparam int SHIFT = 6;
-  localparam int SCENES = 7;
+  localparam int FREE = 7;
+  localparam int SCENES = 8;
 
   string scene_name [SCENES] = '{"idle", "stream", "refill", "back_to_back",
-                                 "core_reset", "ctrl_reset", "shift"};
+                                 "core_reset", "ctrl_reset", "shift", "free"};
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -167,11 +168,16 @@ module tb_gating;
 
   // The bench drives on falling edges only. A control edge follows a falling
   // edge at which ctrl_clk_en is high.
+  logic [11:0] written_address = '0;
+  logic [31:0] written_value = '0;
+
   task automatic write_register(logic [11:0] address, logic [31:0] value);
     logic address_taken;
     logic data_taken;
     logic response_taken;
     @(negedge clk);
+    written_address = address;
+    written_value = value;
     axi_awaddr = address;
     axi_wdata = value;
     axi_wstrb = 4'hF;
@@ -273,7 +279,17 @@ module tb_gating;
   logic seen_we [MACROS];
   logic [5:0] seen_address [MACROS];
   logic seen_scan;
+  logic seen_free;
   int last_count [MACROS];
+
+  // GATE_ENABLE[5] as the gates see it. A write changes it at the control
+  // edge that raises its response, and a control edge at which both resets
+  // are active as registered sets it. Either change reaches the macro clocks
+  // at the next core edge.
+  logic macro_gate_enable = 1'b1;
+  logic ctrl_reset_low = 1'b1;
+  logic core_reset_low = 1'b1;
+  logic bvalid_before = 1'b0;
 
   logic checking = 1'b0;
   logic have_sample = 1'b0;
@@ -294,6 +310,9 @@ module tb_gating;
   int predictions [SCENES];
   int shift_cycles [SCENES];
   int shift_pulses [SCENES];
+  int free_edges [SCENES];
+  int gated_edges [SCENES];
+  int gated_before;
   int worst_write [SCENES];
   int macro_failed [MACROS];
 
@@ -314,10 +333,14 @@ module tb_gating;
   task automatic check_edge(int index, int pulses);
     logic access;
     logic good;
+    logic running;
     string wanted;
     access = expect_access[index] & ~seen_scan;
-    good = pulses == ((access || seen_scan) ? 1 : 0) && pulses == ((seen_ce[index] || seen_scan) ? 1 : 0) &&
+    running = seen_scan | seen_free;
+    good = pulses == ((access || running) ? 1 : 0) && pulses == ((seen_ce[index] || running) ? 1 : 0) &&
            seen_ce[index] == access;
+    if (seen_free) free_edges[scene]++;
+    else gated_edges[scene]++;
     if (access) good = good && seen_we[index] == expect_write[index] &&
                       seen_address[index] == expect_address[index];
 
@@ -335,12 +358,13 @@ module tb_gating;
       if (reported < REPORT_LIMIT) begin
         reported++;
         if (seen_scan) wanted = "shift";
+        else if (seen_free && !access) wanted = "a pulse with no access";
         else if (!access) wanted = "no access";
         else if (expect_write[index]) wanted = $sformatf("write of address %0d", expect_address[index]);
         else wanted = $sformatf("read of address %0d", expect_address[index]);
-        $display("FAIL %s: macro %0d.%0d at edge %0d gave %0d clock pulses with ce_in %0d, we_in %0d, address %0d, scan_en %0d; %s expected",
+        $display("FAIL %s: macro %0d.%0d at edge %0d gave %0d clock pulses with ce_in %0d, we_in %0d, address %0d, scan_en %0d, GATE_ENABLE bit 5 %0d; %s expected",
                  scene_name[scene], index / 3, index % 3, cycle, pulses, seen_ce[index],
-                 seen_we[index], seen_address[index], seen_scan, wanted);
+                 seen_we[index], seen_address[index], seen_scan, !seen_free, wanted);
       end
     end
   endtask
@@ -349,6 +373,9 @@ module tb_gating;
   // bench inputs have settled and before the next rising edge.
   always @(negedge clk) begin
     #1;
+    if (axi_bvalid === 1'b1 && !bvalid_before && written_address == GATE_ENABLE_ADDRESS)
+      macro_gate_enable = written_value[5];
+    bvalid_before = (axi_bvalid === 1'b1);
     if (checking) begin
       logic core_in_reset;
       logic reading;
@@ -367,6 +394,7 @@ module tb_gating;
       cycle++;
       have_sample = 1'b1;
       seen_scan = scan_en;
+      seen_free = ~macro_gate_enable;
       for (int index = 0; index < MACROS; index++) begin
         last_count[index] = pulse_count[index];
         seen_ce[index] = macro_ce[index];
@@ -444,6 +472,13 @@ module tb_gating;
         for (int index = 0; index < MACROS; index++) planned[index] = 1'b0;
       end
     end
+
+    // the control edge that ends this cycle
+    if (ctrl_clk_en) begin
+      if (ctrl_reset_low && core_reset_low) macro_gate_enable = 1'b1;
+      ctrl_reset_low = !ctrl_rst_n;
+    end
+    core_reset_low = !rst_n;
   end
 
   // traffic tasks
@@ -503,13 +538,13 @@ module tb_gating;
 
     // datapath gates while idle
     check_window(5'h1F, "after reset");
-    write_register(GATE_ENABLE_ADDRESS, 32'h0);
+    write_register(GATE_ENABLE_ADDRESS, 32'h20);
     check_window(5'h00, "all clear");
     for (int gate = 0; gate < GATES; gate++) begin
-      write_register(GATE_ENABLE_ADDRESS, 32'h1F & ~(32'h1 << gate));
+      write_register(GATE_ENABLE_ADDRESS, 32'h3F & ~(32'h1 << gate));
       check_window(5'h1F & ~(5'h1 << gate), $sformatf("bit %0d clear", gate));
     end
-    write_register(GATE_ENABLE_ADDRESS, 32'h1F);
+    write_register(GATE_ENABLE_ADDRESS, 32'h3F);
     check_window(5'h1F, "all set again");
 
     write_register(RESIDENT_COUNT_ADDRESS, ENTRIES);
@@ -636,15 +671,77 @@ module tb_gating;
     expect_count(SHIFT, "macro pulses in shift", shift_pulses[SHIFT], MACROS * 40);
     expect_count(SHIFT, "records", records[SHIFT], 41);
     expect_true(SHIFT, "the shift cut the reads", reads_seen[SHIFT] < 3 * 41);
+
+    // GATE_ENABLE[5] clear: every macro clock runs in every cycle, through a
+    // stream and a refill, a change of the bit in mid-stream each way, and
+    // each reset alone for its minimum length. Both resets together then
+    // set the bit, and the clocks follow the accesses again.
+    start_scene(FREE);
+    write_register(GATE_ENABLE_ADDRESS, 32'h1F);
+    repeat (2) @(negedge clk);
+    gated_before = gated_edges[FREE];
+    add_request(0, 150);
+    add_beats(80, 0, ENTRIES - 1);
+    wait_idle();
+    expect_count(FREE, "records of the first stream", records[FREE], 151);
+    expect_count(FREE, "beats of the first stream", beats[FREE], 80);
+    expect_count(FREE, "reads of the first stream", reads_seen[FREE], 3 * 151);
+    expect_count(FREE, "writes of the first stream", writes_seen[FREE], 80);
+    expect_count(FREE, "edges with the macro clocks gated", gated_edges[FREE] - gated_before, 0);
+    for (int delay = 0; delay < 6; delay++) begin
+      add_request(200, 300);
+      repeat (40 + delay) @(negedge clk);
+      write_register(GATE_ENABLE_ADDRESS, 32'h3F);
+      repeat (30) @(negedge clk);
+      write_register(GATE_ENABLE_ADDRESS, 32'h1F);
+      wait_idle();
+    end
+    expect_true(FREE, "some edges had the macro clocks gated", gated_edges[FREE] != 0);
+
+    add_request(10, 250);
+    add_beats(60, 0, 127);
+    repeat (60) @(negedge clk);
+    rst_n = 1'b0;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    wait_idle();
+    add_request(10, 200);
+    repeat (60) @(negedge clk);
+    ctrl_rst_n = 1'b0;
+    resident = 0;
+    repeat (4) @(negedge clk);
+    ctrl_rst_n = 1'b1;
+    wait_idle();
+    write_register(RESIDENT_COUNT_ADDRESS, ENTRIES);
+    resident = ENTRIES;
+    add_request(0, 40);
+    add_beats(20, 0, ENTRIES - 1);
+    wait_idle();
+    expect_true(FREE, "GATE_ENABLE bit 5 is clear after each reset alone", macro_gate_enable == 1'b0);
+
+    rst_n = 1'b0;
+    ctrl_rst_n = 1'b0;
+    resident = 0;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    ctrl_rst_n = 1'b1;
+    repeat (10) @(negedge clk);
+    expect_true(FREE, "GATE_ENABLE bit 5 is set by both resets", macro_gate_enable == 1'b1);
+    write_register(RESIDENT_COUNT_ADDRESS, ENTRIES);
+    resident = ENTRIES;
+    add_request(60, 90);
+    wait_idle();
+    expect_true(FREE, "the macro clocks were gated again", gated_edges[FREE] > gated_before);
     checking = 1'b0;
 
     $display("gating: %0d passed, %0d failed", passed, failed);
     for (int which = 0; which < SCENES; which++) begin
       $display("gating %s %0d cycles: %0d passed, %0d failed", scene_name[which],
                scene_cycles[which], scene_passed[which], scene_failed[which]);
-      $display("  %0d macros, %0d reads, %0d writes, %0d records, %0d beats kept, %0d dropped, %0d deferred, worst write %0d edges, %0d shift cycles",
+      $display("  %0d macros, %0d reads, %0d writes, %0d records, %0d beats kept, %0d dropped, %0d deferred, worst write %0d edges, %0d shift cycles, %0d free and %0d gated macro edges",
                MACROS, reads_seen[which], writes_seen[which], records[which], beats[which],
-               dropped[which], deferred[which], worst_write[which], shift_cycles[which]);
+               dropped[which], deferred[which], worst_write[which], shift_cycles[which],
+               free_edges[which], gated_edges[which]);
       failed += scene_failed[which];
       if (scene_cycles[which] == 0) begin
         failed++;
@@ -667,7 +764,7 @@ module tb_gating;
   end
 
   initial begin
-    #400000;
+    #500000;
     $error("gating: watchdog in scene %s at cycle %0d", scene_name[scene], cycle);
     $finish;
   end

@@ -29,20 +29,28 @@ UNIT_MULTIPLIERS := 32_32_28_1 32_32_24_0 28_24_24_0 28_32_20_0 28_32_16_0 28_20
 
 # Every bench with a gated clock runs twice: with the gate forced open at
 # random, and with the gate left to the unit alone.
+UNIT_GATING_RUNS := gating gating_mutant gating_macro_mutant gating_phase_mutant gating_free_mutant
 UNIT_RUNS := fp_add $(UNIT_MULTIPLIERS:%=fp_mul_%) step_unit step_unit_gated \
              taylor_lane_base taylor_lane_final taylor_lane_gated_base taylor_lane_gated_final \
-             arith_base arith_final gating gating_mutant gating_macro_mutant gating_phase_mutant
+             arith_base arith_final $(UNIT_GATING_RUNS)
 
 unit_word = $(word $(1),$(subst _, ,$(2)))
 
 .PRECIOUS: $(UNIT_BUILD)/tb_fp_mul_%/Vtb_fp_mul $(UNIT_BUILD)/tb_taylor_lane_%/Vtb_taylor_lane $(UNIT_BUILD)/tb_arith_%/Vtb_arith
 
-.PHONY: unit unit-vectors
-.NOTPARALLEL: unit
+.PHONY: unit unit-gating unit-vectors
+.NOTPARALLEL: unit unit-gating
+
+# $(call unit_verdict,NAME) sums the result lines of the logs
+unit_verdict = cat $^ | grep -h -E '^[a-z_0-9 ]+: [0-9]+ passed, [0-9]+ failed$$' | \
+	awk '{ print; passed += $$(NF-3); failed += $$(NF-1) } END { printf "$(1): %d passed, %d failed\n", passed, failed; exit (failed != 0) }'
 
 unit: $(UNIT_RUNS:%=$(UNIT_BUILD)/%.log)
-	@cat $^ | grep -h -E '^[a-z_0-9 ]+: [0-9]+ passed, [0-9]+ failed$$' | \
-	  awk '{ print; passed += $$(NF-3); failed += $$(NF-1) } END { printf "unit: %d passed, %d failed\n", passed, failed; exit (failed != 0) }'
+	@$(call unit_verdict,unit)
+
+# the clock gating bench and its mutants alone
+unit-gating: $(UNIT_GATING_RUNS:%=$(UNIT_BUILD)/%.log)
+	@$(call unit_verdict,unit-gating)
 
 unit-vectors:
 	$(UNIT_PYTHON) tests/unit/make_vectors.py $(UNIT_VECTORS) --seed $(UNIT_SEED) --count $(UNIT_COUNT)
@@ -179,5 +187,30 @@ $(UNIT_BUILD)/gating_phase_mutant.log: $(UNIT_PHASE_MUTANT_DIR)/Vtb_gating
 	  echo "gating_phase_mutant: 0 passed, 1 failed (no phase failure on store_clk)" > $@; \
 	else \
 	  echo "gating_phase_mutant: 1 passed, 0 failed" > $@; \
+	fi
+	@cat $@
+
+# Once more on a copy of the store whose macro gates ignore GATE_ENABLE[5].
+# It passes only when the bench fails there on the macros of the free scene.
+UNIT_FREE_MUTANT_DIR := $(UNIT_BUILD)/gating_free_mutant
+
+$(UNIT_FREE_MUTANT_DIR)/jpp_record_store.sv: rtl/jpp_record_store.sv
+	@mkdir -p $(@D)
+	sed 's/assign macro_test_enable = scan_en | ~macro_gate_enable;/assign macro_test_enable = scan_en;/' $< > $@
+	@! cmp -s $< $@ || { echo "gating_free_mutant: the macro test enable was not found"; rm -f $@; false; }
+
+$(UNIT_FREE_MUTANT_DIR)/Vtb_gating: $(filter-out rtl/jpp_record_store.sv,$(UNIT_SLICE_SOURCES)) $(UNIT_FREE_MUTANT_DIR)/jpp_record_store.sv tests/unit/tb_gating.sv
+	$(UNIT_VERILATE) --Mdir $(@D) --top-module tb_gating $^ > $(@D).build.log 2>&1 || (cat $(@D).build.log; false)
+	@touch $@
+
+$(UNIT_BUILD)/gating_free_mutant.log: $(UNIT_FREE_MUTANT_DIR)/Vtb_gating
+	@if $< $(UNIT_RUN_FLAGS) > $(UNIT_FREE_MUTANT_DIR).run.log 2>&1; then \
+	  echo "gating_free_mutant: 0 passed, 1 failed (the bench passed on the mutant)" > $@; \
+	elif ! grep -q '^FAIL free: macro [0-9.]* at edge [0-9]* gave 0 clock pulses' $(UNIT_FREE_MUTANT_DIR).run.log; then \
+	  echo "gating_free_mutant: 0 passed, 1 failed (no missing macro clock pulse in the free scene)" > $@; \
+	elif grep '^FAIL ' $(UNIT_FREE_MUTANT_DIR).run.log | grep -q -v '^FAIL free: '; then \
+	  echo "gating_free_mutant: 0 passed, 1 failed (failures outside the free scene)" > $@; \
+	else \
+	  echo "gating_free_mutant: 1 passed, 0 failed" > $@; \
 	fi
 	@cat $@

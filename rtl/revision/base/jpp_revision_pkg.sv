@@ -1,6 +1,6 @@
 package jpp_revision_pkg;
 
-  localparam logic [3:0] REVISION = 4'd0;
+  localparam logic REVISION = 1'b0;
   localparam bit JERK = 1'b0;
 
 endpackage
