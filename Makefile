@@ -47,11 +47,10 @@ include signoff/checks.mk
 include flow/hold_classes.mk
 include flow/power.mk
 -include flow/handoff.mk
-include flow/eco1.mk
--include flow/spare.mk
--include eco/bench.mk
--include eco/eco2.mk
--include flow/eco2.mk
+include flow/release13.mk
+include flow/eco_metal.mk
+include tools/remap.mk
+include flow/trial.mk
 -include tests/unit/unit.mk
 
 # A stage reruns when the content of its inputs changes. Its stamp holds their sha256
@@ -137,9 +136,8 @@ run-images: layout-images
 .PHONY: run-images
 
 # landing checks: model, vectors, unit benches, the testbench under sign-off,
-# the flow through placement, equivalence of the placed netlist, the early
-# sign-off of its constraints, and the patched testbenches of ECO 1 and ECO 2
-# on the patched RTL of both revisions
+# the flow through placement, equivalence of the placed netlist and the early
+# sign-off of its constraints
 SIGNOFF_JOBS ?= 4
 CI_DIR := build/ci
 
@@ -151,37 +149,22 @@ ci:
 	signoff run signoff/jpp_slice.toml -D revision=final --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function-final
 	$(MAKE) sdc-check layout-place layout-check equiv-placed
 	signoff run signoff/jpp_slice.toml --early $(LAYOUT_BUILD)/6_place.def -j $(SIGNOFF_JOBS) --out $(CI_DIR)/early-base
-	$(MAKE) REVISION=base eco1-tree build/eco1/jpp_slice_eco1-base.json
-	$(MAKE) REVISION=final build/eco1/jpp_slice_eco1-final.json
-	signoff run signoff/jpp_slice_eco1.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function-eco1-base
-	signoff run signoff/jpp_slice_eco1.toml -D revision=final --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function-eco1-final
-	$(MAKE) REVISION=base eco2-bench
-	$(MAKE) REVISION=final eco2-bench
-	$(MAKE) REVISION=base build/eco2/jpp_slice_eco2-base.json
-	$(MAKE) REVISION=final build/eco2/jpp_slice_eco2-final.json
-	signoff run signoff/jpp_slice_eco2.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function-eco2-base
-	signoff run signoff/jpp_slice_eco2.toml -D revision=final --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function-eco2-final
-	@echo "ci: 13 passed, 0 failed"
+	@echo "ci: 7 passed, 0 failed"
 
 .PHONY: ci
 
 # every result from the committed files to GDS and the hand-off views, then
-# the sign-off command and the project's own checks, level by level: both
-# revisions, both after ECO 1, both spare layouts and both after ECO 2. The
-# order matters, because the final revision is held to the base outline and
-# pins, ECO 1 starts from the release layouts and their sign-off parasitics,
-# and each later level from the one before. The routed DEF files of 9_final,
-# 10_eco and 11_spare are then checked against their records.
+# the sign-off command and the project's own checks, revision by revision.
+# The base revision is held to release 1.3's base floorplan, which is built
+# from the history, and the final revision to the base layout, so base comes
+# first. The routed DEF files are then checked against their records.
 # SIGNOFF_LEVELS selects fewer levels for a working run.
-SIGNOFF_LEVELS ?= base final eco1-base eco1-final spare-base spare-final eco2-base eco2-final
+SIGNOFF_LEVELS ?= base final
 
 signoff:
 	@status=0; for level in $(SIGNOFF_LEVELS); do \
 	  case $$level in \
 	    base|final) $(MAKE) REVISION=$$level signoff-revision || status=1;; \
-	    eco1-base|eco1-final) $(MAKE) REVISION=$${level#eco1-} eco1-signoff-revision || status=1;; \
-	    spare-base|spare-final) $(MAKE) REVISION=$${level#spare-} spare-signoff-revision || status=1;; \
-	    eco2-base|eco2-final) $(MAKE) REVISION=$${level#eco2-} eco2-signoff-revision || status=1;; \
 	    *) echo "signoff: no level $$level"; status=1;; \
 	  esac; \
 	done; \
@@ -189,14 +172,11 @@ signoff:
 	exit $$status
 
 # The routed DEF of each level that has a record must match it.
+LAYOUT_SUMS := runs/layout_sums.txt
+
 layout-sums:
 	@status=0; for level in $(SIGNOFF_LEVELS); do \
-	  case $$level in \
-	    base|final) def=build/$$level/layout/9_final.def;; \
-	    eco1-base|eco1-final) def=build/eco1/$${level#eco1-}/layout/10_eco.def;; \
-	    spare-base|spare-final) def=build/spare/$${level#spare-}/layout/11_spare.def;; \
-	    *) continue;; \
-	  esac; \
+	  def=build/$$level/layout/9_final.def; \
 	  record=$$(awk -v path=$$def '$$2 == path {print $$1}' $(LAYOUT_SUMS)); \
 	  if [ -z "$$record" ]; then echo "FAIL $$def has no record in $(LAYOUT_SUMS)"; status=1; \
 	  elif [ ! -s $$def ]; then echo "FAIL $$def is missing"; status=1; \
@@ -213,6 +193,7 @@ HANDOFF_JOBS ?= 6
 HANDOFF_ALL_CPUS := 0-$(shell expr $$(nproc) - 1)
 
 signoff-revision:
+	$(if $(filter base,$(REVISION)),$(MAKE) release13-floorplan)
 	$(MAKE) synth layout-final layout-gds layout-images
 	$(MAKE) -j $(HANDOFF_JOBS) handoff HANDOFF_CPUS=$(HANDOFF_ALL_CPUS)
 	@status=0; \

@@ -19,7 +19,8 @@ LAYOUT_ENV = FLOW_DIR=$(abspath flow) \
 	LAYOUT_SDC=$(abspath $(LAYOUT_SDC)) \
 	NETLIST=$(abspath $(LAYOUT_NETLIST)) \
 	LAYOUT_ACTIVITY=$(abspath $(LAYOUT_ACTIVITY)) \
-	LAYOUT_ACTIVITY_LOG=$(abspath $(LAYOUT_ACTIVITY_DIR)/workload.log)
+	LAYOUT_ACTIVITY_LOG=$(abspath $(LAYOUT_ACTIVITY_DIR)/workload.log) \
+	SPARE_PLAN=$(abspath $(LAYOUT_BUILD)/islands.tcl)
 
 # Each stage has a stamp of its script, the shared files and the tool's version.
 $(LAYOUT_BUILD)/stamps/%.sha256: FORCE
@@ -36,10 +37,24 @@ $(eval $(call layout_stage,2_scan_swap,scan_swap,$(LAYOUT_BUILD)/1_floorplan.odb
 $(eval $(call layout_stage,3_grid,grid,$(LAYOUT_BUILD)/2_scan_swap.odb))
 $(eval $(call layout_stage,4_place_global,place_global,$(LAYOUT_BUILD)/3_grid.odb))
 $(eval $(call layout_stage,5_scan_stitch,scan_stitch,$(LAYOUT_BUILD)/4_place_global.odb))
-$(eval $(call layout_stage,6_place,placement,$(LAYOUT_BUILD)/5_scan_stitch.odb))
+$(eval $(call layout_stage,5_spare,spare_place,$(LAYOUT_BUILD)/5_scan_stitch.odb $(LAYOUT_BUILD)/islands.tcl))
+$(eval $(call layout_stage,6_place,placement,$(LAYOUT_BUILD)/5_spare.odb))
 $(eval $(call layout_stage,7_clock,clock,$(LAYOUT_BUILD)/6_place.odb))
 $(eval $(call layout_stage,8_route,route,$(LAYOUT_BUILD)/7_clock.odb))
 $(eval $(call layout_stage,9_final,finish,$(LAYOUT_BUILD)/8_route.odb $(LAYOUT_ACTIVITY)))
+
+# Spare islands: places and mixes from the first global placement
+SPARE_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef)
+
+$(LAYOUT_BUILD)/5_scan_stitch.def: $(LAYOUT_BUILD)/5_scan_stitch.odb
+
+$(LAYOUT_BUILD)/islands.tcl: $(LAYOUT_BUILD)/5_scan_stitch.def scripts/spare_islands.py scripts/layout_def.py
+	python3 scripts/spare_islands.py --def $(LAYOUT_BUILD)/5_scan_stitch.def $(addprefix --lef ,$(SPARE_LEFS)) --outside-macros --port-pins \
+	  --tcl $@.new --json $(@D)/islands.json
+	mv $@.new $@
+
+$(LAYOUT_BUILD)/5_spare.def: $(LAYOUT_BUILD)/5_spare.odb
 
 # Workload activity for the drop analysis, from the testbench's workload run on
 # the routed netlist at the design's period

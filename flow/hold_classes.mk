@@ -34,3 +34,30 @@ hold-classes:
 	@test $$(wc -l < $(CHECKS_DIR)/hold_classes.csv) -gt 1 || $(call fail_check,hold-classes,the class table is empty)
 
 .PHONY: hold-classes
+
+# Hold buffers on the worst setup paths: the paths at SS, then at FF the hold
+# path through each hold buffer on them. Sign-off's own extraction of each
+# corner is read where it exists (SETUP_PADS_PARASITICS), else the flow's.
+SETUP_PADS_WORK = $(CHECKS_DIR)/setup_pads
+SETUP_PADS_PATHS ?= 10
+SETUP_PADS_PARASITICS ?= build/signoff/$(REVISION)/parasitics
+
+setup-pads: SHELL := /bin/bash
+setup-pads:
+	@mkdir -p $(SETUP_PADS_WORK)
+	@$(call need_files,setup-pads,$(HOLD_CLASSES_NETLIST) $(HOLD_CLASSES_SDC))
+	@for corner in SS FF; do \
+	  spef=$(SETUP_PADS_PARASITICS)/$$corner.spef; [ -s $$spef ] || spef=$(HOLD_CLASSES_SPEF); \
+	  echo "setup-pads: $$corner on $$spef"; \
+	  PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_CORNER=$$corner CHECK_SDC=$(HOLD_CLASSES_SDC) CHECK_NETLIST=$(HOLD_CLASSES_NETLIST) \
+	    CHECK_SPEF=$$spef CHECK_REPORT=$(SETUP_PADS_WORK)/$$corner.rpt CHECK_PATHS=$(SETUP_PADS_PATHS) \
+	    CHECK_PADS=$(SETUP_PADS_WORK)/pads.txt \
+	    timeout $(CHECK_TIMEOUT) $(HOLD_CLASSES_TIMER) -threads $(CHECK_THREADS) -no_splash -exit scripts/setup_pads.tcl \
+	    > $(SETUP_PADS_WORK)/$$corner.log 2>&1 || { tail -20 $(SETUP_PADS_WORK)/$$corner.log; exit 1; }; \
+	  if [ $$corner = SS ]; then $(CHECK_PYTHON) scripts/setup_pads.py --setup $(SETUP_PADS_WORK)/SS.rpt \
+	    --list $(SETUP_PADS_WORK)/pads.txt || exit 1; fi; \
+	done
+	$(CHECK_PYTHON) scripts/setup_pads.py --setup $(SETUP_PADS_WORK)/SS.rpt --hold $(SETUP_PADS_WORK)/FF.rpt \
+	  | tee $(CHECKS_DIR)/setup_pads.txt
+
+.PHONY: setup-pads

@@ -1,6 +1,6 @@
-# Placement again around the chains, repair and legal placement
+# Placement again around the chains and the spare islands, repair and legal placement
 source $::env(FLOW_DIR)/setup.tcl
-open_stage 5_scan_stitch
+open_stage 5_spare
 
 set block [ord::get_db_block]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

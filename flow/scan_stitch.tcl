@@ -148,4 +148,4 @@ foreach order $chains {
 close $chain_file
 
 global_connect
-save_stage 5_scan_stitch
+save_stage 5_scan_stitch 1

@@ -15,7 +15,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--case", required=True,
-                        choices=["untied", "loaded", "island_gone", "register_island", "too_few"])
+                        choices=["untied", "loaded", "island_gone", "register_island", "too_few", "moved", "resized"])
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -46,6 +46,13 @@ def main():
             if match and island(match.group(1)) in gone:
                 changed += 1
                 continue
+        if section == "COMPONENTS" and args.case in ("moved", "resized") and not changed:
+            match = re.match(r"^(\s*- spare_\S+_nand2_0 )(\S+)(.*?\( )(-?\d+)( .*)$", line, re.S)
+            if match:
+                master = match.group(2).replace("NAND2x1_", "NAND2x2_") if args.case == "resized" else match.group(2)
+                x = int(match.group(4)) + (54 if args.case == "moved" else 0)
+                line = f"{match.group(1)}{master}{match.group(3)}{x}{match.group(5)}"
+                changed += 1
         if section == "NETS" and args.case == "untied" and not changed:
             match = re.search(r" \( (spare_\S+_nand2_0) A \)", line)
             if match:

@@ -6,7 +6,9 @@ of a spare gate or flop, the spares must come to --min-share to --max-share
 of the other standard cells, at least --register-flops flops and
 --register-gates gates must lie within --reach of every GATE_ENABLE and
 STATUS flop, every spare input must be tied to a tie cell of its own island,
-and no spare output may drive a load.
+and no spare output may drive a load. With --placed, every spare must also
+stand with the master, place and orientation that it had in that layout (the
+stage that placed the spares), and none may be added or lost since.
 """
 
 import argparse
@@ -34,6 +36,7 @@ def main():
     parser.add_argument("--max-share", type=float, default=0.02)
     parser.add_argument("--register-flops", type=int, default=2)
     parser.add_argument("--register-gates", type=int, default=25)
+    parser.add_argument("--placed", help="the layout in which the spares were placed")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -145,8 +148,44 @@ def main():
     if loaded:
         failures.append(f"{len(loaded)} spare outputs drive a load")
 
+    # masters and places against the placing stage
+    if args.placed:
+        def spare_places(path):
+            places = {}
+            with open(path) as stream:
+                text = stream.read()
+            section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
+            if not section:
+                sys.exit(f"spare_check: no COMPONENTS in {path}")
+            for entry in section.group(1).split(";"):
+                match = re.search(r"-\s+(spare_\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)",
+                                  entry, re.S)
+                if match:
+                    places[match.group(1)] = (match.group(2), int(match.group(4)), int(match.group(5)), match.group(6))
+                elif re.search(r"-\s+spare_", entry):
+                    sys.exit(f"spare_check: can't read the place of {entry.split()[1]} in {path}")
+            return places
+        placed = spare_places(args.placed)
+        routed = spare_places(args.def_file)
+        lost = sorted(set(placed) - set(routed))
+        added = sorted(set(routed) - set(placed))
+        changed = sorted(name for name in set(placed) & set(routed) if placed[name] != routed[name])
+        report.append(f"against {args.placed}: {len(placed)} spares placed, {len(lost)} lost, {len(added)} added, "
+                      f"{len(changed)} moved, resized or turned")
+        report.extend(f"  {name}: {placed[name]} then {routed[name]}" for name in changed[:20])
+        if not placed:
+            failures.append(f"no spare in {args.placed}")
+        if lost or added:
+            failures.append(f"{len(lost)} spares lost and {len(added)} added since they were placed")
+        if changed:
+            failures.append(f"{len(changed)} spares moved or resized since they were placed")
+
     report.extend(f"FAIL {failure}" for failure in failures)
-    report.append("spare-check: " + ("FAIL" if failures else "PASS"))
+    if failures:
+        report.append(f"FAIL {failures[0]}")
+    else:
+        report.append(f"PASS share {100 * share:.2f}%, farthest cell {worst[0]:.1f} um, register island "
+                      f"{near['flop']} flops and {near['gate']} gates, ties and loads clean")
     with open(args.output, "w") as out:
         out.write("\n".join(report) + "\n")
     print("\n".join(report))

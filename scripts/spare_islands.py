@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import re
 import sys
 
 import numpy
@@ -79,6 +80,12 @@ def main():
     parser.add_argument("--cover", type=float, default=22.0,
                         help="reach in um within which a cell counts as covered")
     parser.add_argument("--bin", type=float, default=1.0, help="grid bin in um")
+    parser.add_argument("--outside-macros", action="store_true",
+                        help="leave out cells whose centres lie on a macro, as in a global placement, which "
+                             "legalization moves to the macro's edge")
+    parser.add_argument("--port-pins", action="store_true",
+                        help="count each placed signal pin as a cell, for the port buffers that placement puts "
+                             "beside them later")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--json", required=True)
     args = parser.parse_args()
@@ -87,16 +94,44 @@ def main():
     dbu, die = read_die(args.def_file)
     cells = []
     anchors = []
-    for name, master, x, y in read_components(args.def_file):
+    components = list(read_components(args.def_file))
+    macros = []
+    for name, master, x, y in components:
+        if master.startswith("fakeram"):
+            width, height = sizes[master]
+            macros.append((x / dbu, y / dbu, x / dbu + width, y / dbu + height))
+    on_macros = 0
+    for name, master, x, y in components:
         if not is_standard_cell(master):
             continue
         width, height = sizes[master]
         centre = (x / dbu + width / 2, y / dbu + height / 2)
+        if args.outside_macros and any(m[0] < centre[0] < m[2] and m[1] < centre[1] < m[3] for m in macros):
+            on_macros += 1
+            continue
         cells.append(centre)
         if name.replace("\\", "").startswith(REGISTER_PATTERNS):
             anchors.append((name, centre))
     if not anchors:
         sys.exit("spare_islands: no GATE_ENABLE or STATUS flop in the layout")
+    port_pins = 0
+    if args.port_pins:
+        with open(args.def_file) as stream:
+            text = stream.read()
+        section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M)
+        if not section:
+            sys.exit(f"spare_islands: no PINS in {args.def_file}")
+        for entry in section.group(1).split(";"):
+            if "+ USE SIGNAL" not in entry and "+ USE CLOCK" not in entry:
+                continue
+            place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+            if not place:
+                sys.exit(f"spare_islands: pin {entry.split()[1]} of {args.def_file} is not placed")
+            x = min(max(int(place.group(1)) / dbu, 0.5), die[2] / dbu - 0.5)
+            y = min(max(int(place.group(2)) / dbu, 0.5), die[3] / dbu - 0.5)
+            cells.append((x, y))
+            port_pins += 1
+        print(f"spare_islands: {port_pins} port pins counted as cells")
 
     # Cells per bin, and the greedy cover of the bins that hold cells
     bins_x = int(die[2] / dbu / args.bin) + 1
@@ -143,7 +178,7 @@ def main():
             spares += count
         plan.append({**island, "cells": cells_of_island})
     with open(args.json, "w") as out:
-        json.dump({"standard_cells": len(cells), "radius_um": args.radius, "islands": plan,
+        json.dump({"standard_cells": len(cells), "left_out_on_macros": on_macros, "radius_um": args.radius, "islands": plan,
                    "anchors": [name for name, _ in anchors], "tie_loads": TIE_LOADS,
                    "tie_low": TIE_LOW, "tie_high": TIE_HIGH}, out, indent=1)
     with open(args.tcl, "w") as out:
@@ -154,6 +189,8 @@ def main():
             cells_text = " ".join("{%s %s}" % (name, master) for name, master in island["cells"])
             out.write(f"  {{{island['name']} {island['x']} {island['y']} {{{cells_text}}}}}\n")
         out.write("}\n")
+    if args.outside_macros:
+        print(f"spare_islands: {on_macros} cells on macros left out")
     print(f"spare_islands: {len(islands)} islands, {spares} spare cells besides ties, "
           f"{len(cells)} standard cells ({100.0 * spares / len(cells):.2f}%)")
 

@@ -52,7 +52,7 @@ verdict = summary=$(CHECKS_DIR)/$(1).summary; log=$(CHECKS_DIR)/$(1).verdict.log
 	set -o pipefail; status=0; $(2) 2>&1 | tee $$log || status=$$?; \
 	tail -n 1 $$log > $$summary; test $$status -eq 0 && grep -q '^PASS ' $$summary
 
-.PHONY: cell-models reset-x-check scan-check skew-check idle-power-check vt-check frozen-design-check \
+.PHONY: cell-models reset-x-check scan-check skew-check idle-power-check vt-check frozen-design-check spare-check \
 	own-checks own-checks-negative
 
 # The kit's Verilog models, written again for each Vt
@@ -158,8 +158,14 @@ vt-check:
 	@test -n "$(SLVT_LIMIT)" || $(call fail_check,vt-check,no slvt_cell_limit in flow/settings.tcl)
 	@$(call verdict,vt-check,$(CHECK_PYTHON) scripts/vt_mix.py $(CHECK_NETLIST) --macro $(MACRO_MASTER) --limit $(SLVT_LIMIT))
 
-# macros and supply wiring of the final revision against the base layout
+# Macros and supply wiring against the frozen floorplan: the base revision
+# against release 1.3's base floorplan, the final revision against the base
+# layout.
+ifeq ($(REVISION),base)
+FROZEN_START ?= $(RELEASE13_FLOORPLAN)
+else
 FROZEN_START ?= build/base/layout/9_final.def
+endif
 FROZEN_LAYOUT ?= $(CHECK_LAYOUT)/9_final.def
 
 frozen-design-check: SHELL := /bin/bash
@@ -169,13 +175,19 @@ frozen-design-check:
 	@$(call verdict,frozen-design-check,$(CHECK_PYTHON) scripts/frozen_design.py --start $(FROZEN_START) \
 	  --macro $(MACRO_MASTER) $(FROZEN_LAYOUT))
 
+# spare islands of the routed layout, against the stage that placed them
+SPARE_DEF ?= $(CHECK_LAYOUT)/9_final.def
+SPARE_PLACED ?= $(CHECK_LAYOUT)/5_spare.def
+
+spare-check: SHELL := /bin/bash
+spare-check:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call need_files,spare-check,$(SPARE_DEF) $(SPARE_PLACED))
+	@$(call verdict,spare-check,$(CHECK_PYTHON) scripts/spare_check.py --def $(SPARE_DEF) --placed $(SPARE_PLACED) \
+	  $(addprefix --lef ,$(SPARE_LEFS)) --output $(CHECKS_DIR)/spare_check.txt)
+
 # all of them, one line each
-# Every layout that must keep the base macros and grid gets the frozen-design
-# check: the final revision, and the ECO'd layouts of both revisions.
-OWN_CHECKS := reset-x-check scan-check skew-check idle-power-check vt-check
-ifneq ($(REVISION)$(OWN_CHECKS_FROZEN),base)
-OWN_CHECKS += frozen-design-check
-endif
+OWN_CHECKS := reset-x-check scan-check skew-check idle-power-check vt-check frozen-design-check spare-check
 
 own-checks:
 	@mkdir -p $(CHECKS_DIR)
@@ -222,10 +234,17 @@ own-checks-negative: cell-models
 	$(call expect_failure,slew_limit,skew-check,MACRO_SLEW_LIMIT_PS=20,^FAIL .*macro clock slew)
 	$(call expect_failure,wrong_scope,idle-power-check,POWER_SCOPE=jpp_slice_tb,power analysis failed)
 	$(call expect_failure,all_slvt,vt-check,CHECK_NETLIST=$(NEGATIVE_DIR)/inputs/all_slvt.v,^FAIL SLVT)
-ifneq ($(REVISION)$(OWN_CHECKS_FROZEN),base)
 	$(CHECK_PYTHON) scripts/break_frozen_design.py --macro $(MACRO_MASTER) --site-width $(SITE_WIDTH_DBU) \
 	  --output $(NEGATIVE_DIR)/inputs/moved_macro.def $(FROZEN_LAYOUT)
 	$(call expect_failure,moved_macro,frozen-design-check,FROZEN_LAYOUT=$(NEGATIVE_DIR)/inputs/moved_macro.def,^FAIL 2 differences)
-endif
+	for case in untied loaded island_gone register_island too_few moved resized; do \
+	  $(CHECK_PYTHON) scripts/break_spares.py --def $(SPARE_DEF) --case $$case --output $(NEGATIVE_DIR)/inputs/spare_$$case.def || exit 1; done
+	$(call expect_failure,spare_untied,spare-check,SPARE_DEF=$(NEGATIVE_DIR)/inputs/spare_untied.def,spare inputs are not tied)
+	$(call expect_failure,spare_loaded,spare-check,SPARE_DEF=$(NEGATIVE_DIR)/inputs/spare_loaded.def,spare outputs drive a load)
+	$(call expect_failure,spare_gone,spare-check,SPARE_DEF=$(NEGATIVE_DIR)/inputs/spare_island_gone.def,standard cells lie beyond)
+	$(call expect_failure,spare_register,spare-check,SPARE_DEF=$(NEGATIVE_DIR)/inputs/spare_register_island.def,register fix)
+	$(call expect_failure,spare_too_few,spare-check,SPARE_DEF=$(NEGATIVE_DIR)/inputs/spare_too_few.def,share)
+	$(call expect_failure,spare_moved,spare-check,SPARE_DEF=$(NEGATIVE_DIR)/inputs/spare_moved.def,moved or resized)
+	$(call expect_failure,spare_resized,spare-check,SPARE_DEF=$(NEGATIVE_DIR)/inputs/spare_resized.def,moved or resized)
 	@passed=$$(grep -c ' PASS, ' $(NEGATIVE_DIR)/results.txt); failed=$$(grep -vc ' PASS, ' $(NEGATIVE_DIR)/results.txt); \
-	echo "$$passed passed, $$failed failed"; test $$failed -eq 0 -a $$passed -eq $$(($(words $(OWN_CHECKS)) + 1))
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0 -a $$passed -eq $$(($(words $(OWN_CHECKS)) + 7))
