@@ -1,7 +1,8 @@
 #!/bin/bash
 # Proves a netlist of jpp_slice equal to the RTL: run.sh WORK_DIR NETLIST HINTS_DIR|- SOURCES..
 # The netlist and sources are read from the copies below WORK_DIR/src. LIB_FILES,
-# EQCHECK_THREADS and EQCHECK_BUDGET_S come from the environment.
+# EQCHECK_THREADS and EQCHECK_BUDGET_S come from the environment, and
+# PAIRING_REPORT, where set, names the report of the register pairing.
 set -euo pipefail
 
 here=$(dirname "$(realpath "$0")")
@@ -46,6 +47,13 @@ sed -e "s|@LIBERTY@|$liberty|" -e "s|@GOLDEN_X@|$golden_x|" -e "s|@HINTS@|$hint_
     "$here/job.yaml.in" > "$work/job.yaml"
 if [ -n "$physical" ]; then
     echo "ignored_cells: [$(printf "'%s', " $physical | sed 's/, $//')]" >> "$work/job.yaml"
+fi
+
+# With PAIRING_REPORT set, every register on both sides must pair by name
+# before the search starts (scripts/register_pairs.py).
+if [ -n "${PAIRING_REPORT:-}" ]; then
+    python3 "$here/../../scripts/register_pairs.py" --golden "$work/in/ref.v" --candidate "$work/in/net.v" \
+        --report "$PAIRING_REPORT" || { echo "run.sh: registers are unpaired, so the proof does not start"; exit 1; }
 fi
 
 cd "$work"
