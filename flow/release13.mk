@@ -92,9 +92,10 @@ equiv-release13: $(SYNTH_NETLIST)
 	cp --parents $(RTL_FILES) $(RELEASE13_PROOF)/proof/src
 	cp $(RELEASE13_PROOF)/12_eco2_named.v $(RELEASE13_PROOF)/proof/src/
 	@test $$(grep -cxF "  $(GENERATION_2_0)" rtl/jpp_pkg.sv) -eq 1 || { echo "release 1.3 proof: rtl/jpp_pkg.sv holds no single line '$(GENERATION_2_0)'"; exit 1; }
-	sed -i "s/^  $(GENERATION_2_0)$$/  $(GENERATION_1_X)/" $(RELEASE13_PROOF)/proof/src/rtl/jpp_pkg.sv
+	sed -i "s/^  $(subst [,\[,$(subst ],\],$(GENERATION_2_0)))$$/  $(GENERATION_1_X)/" $(RELEASE13_PROOF)/proof/src/rtl/jpp_pkg.sv
 	@test "$$(diff rtl/jpp_pkg.sv $(RELEASE13_PROOF)/proof/src/rtl/jpp_pkg.sv | grep -c '^[<>]')" -eq 2 \
-	  || { echo "release 1.3 proof: the copy of rtl/jpp_pkg.sv differs in more than the generation line"; exit 1; }
+	  && grep -qxF "  $(GENERATION_1_X)" $(RELEASE13_PROOF)/proof/src/rtl/jpp_pkg.sv \
+	  || { echo "release 1.3 proof: the copy of rtl/jpp_pkg.sv does not differ in the generation line alone"; exit 1; }
 	PAIRING_REPORT=$(abspath $(RELEASE13_PROOF))/pairs.txt $(call prove,$(RELEASE13_PROOF)/proof,12_eco2_named.v,$(SYNTH_DIR)/stages)
 	@echo "release 1.3 proof of $(REVISION): exit 0, the 2.0 RTL with generation 0 equals release 1.3's 12_eco2 netlist"
 

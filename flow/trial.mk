@@ -1,17 +1,17 @@
-# Trial of the 1200 MHz grade: the 2.0 RTL synthesized, placed and taken on to
-# the finish stage at the grade's constraints (constraints/trial_1200) in a
-# build folder of its own, with scan flops, clock gates, derates and
-# uncertainty in. Every endpoint's setup slack at SS is reported at the spare
-# stage (placed, before repair), after placement and repair, and on the
-# finish stage's extraction.
+# Trial of the 1200 MHz grade: the 2.0 RTL synthesized, placed and routed at
+# the grade's constraints (constraints/trial_1200) in a build folder of its
+# own, with scan flops, clock gates, derates and uncertainty in. Every
+# endpoint's setup slack at SS is reported at the spare stage (placed, before
+# repair), after placement and repair, and on the routed layout's extraction.
+# The finish stage is not run, since it stops on the SLVT share.
 TRIAL_REVISION ?= base
 TRIAL_BUILD := build/trial_1200/$(TRIAL_REVISION)
 TRIAL_SDC := constraints/trial_1200/jpp_slice.flow.sdc
 
 trial-1200:
 	$(MAKE) REVISION=$(TRIAL_REVISION) BUILD=$(TRIAL_BUILD) SDC_FLOW=$(TRIAL_SDC) \
-	  SDC_OWN="$(wildcard constraints/trial_1200/*.sdc)" synth layout-final
-	for stage in 5_spare 6_place 9_final; do \
+	  SDC_OWN="$(wildcard constraints/trial_1200/*.sdc)" synth layout-route
+	for stage in 5_spare 6_place 8_route; do \
 	  $(MAKE) REVISION=$(TRIAL_REVISION) BUILD=$(TRIAL_BUILD) SDC_FLOW=$(TRIAL_SDC) \
 	    SDC_OWN="$(wildcard constraints/trial_1200/*.sdc)" TRIAL_STAGE=$$stage trial-report || exit 1; done
 

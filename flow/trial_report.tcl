@@ -1,12 +1,14 @@
 # Setup slack of every endpoint of a trial stage at SS, on the placement's
-# wire estimates or the finish stage's extraction, and the worst path into
+# wire estimates or the routed layout's extraction, and the worst path into
 # each endpoint group. The session's time unit is the constraints' ps.
 source $::env(FLOW_DIR)/setup.tcl
 set stage $::env(TRIAL_STAGE)
-if {$stage eq "9_final"} {
+if {$stage eq "8_route"} {
   open_stage $stage 1
-  foreach {corner tag} $corner_tags {
-    read_spef -corner $corner $layout_dir/$stage.spef
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $layout_dir/trial_$stage.spef
+  foreach corner [dict keys $corner_tags] {
+    read_spef -corner $corner $layout_dir/trial_$stage.spef
   }
   read_budgets
 } else {

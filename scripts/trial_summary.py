@@ -27,6 +27,9 @@ def main():
             fields = line.split()
             if len(fields) != 2:
                 sys.exit(f"trial_summary: {args.slacks}:{number}: can't read: {line.rstrip()}")
+            # scan inputs are timed in shift, against the scan clock
+            if re.search(r"/(SE|SI)$", fields[0]):
+                continue
             entries.append((fields[0], float(fields[1])))
     if not entries:
         sys.exit(f"trial_summary: no endpoint in {args.slacks}")
