@@ -7,8 +7,9 @@ concrete cases through it and reported the faults that they could show. A
 second review of the plan followed later with three more cases. The plans
 of release 1.1 (macro clock gating and hold recovery) and release 1.2 (ECO 1,
 the range error register) were reviewed as well, the latter together with
-the released interface document. The change of release 1.3 (spare cells
-and ECO 2) has a section of its own at the end. The plan was fixed as
+the released interface document. The changes of release 1.3 (spare cells
+and ECO 2) and release 2.0 (the ECOs in the RTL and a respin) have sections
+of their own at the end. The plan was fixed as
 below, and each fix has a test or run that covers it. Test names are the
 testbench runs (``+test=NAME``) unless said otherwise. For release 1.2 they
 are runs of the patched testbench, which sign-off's gate-level simulation
@@ -418,3 +419,101 @@ macro gates runs about 350 um from the west end, which costs a few hundred
 ps against about 800 ps left at SS. A parked slice with bit 5 at 0 takes
 about 4.3 + 51.7 = 56.0 mW at TT by the view. The ``ID`` values held.
 Whether the checks above pass is recorded with the release 1.3 runs.
+
+Release 2.0
+-----------
+
+The plan of release 2.0 writes ECO 1 and ECO 2 into the RTL and lays both
+revisions out again. Its faults and their fixes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R19
+     - The merged bench would have thirteen runs (release 1.1's ten,
+       ``range_error``, ``gate_enable`` and the free-clock workload), while
+       sign-off's design check takes twelve at most. The bench was also
+       locked as release 1.1 wrote it.
+     - serious
+     - The free-clock workload runs at the end of the ``gate_enable`` run,
+       so the bench keeps twelve runs. The macro clocks are counted by the
+       macro model itself, in a package that the bench reads, so sign-off's
+       runs check them too without reaching into the design. The bench is
+       unlocked for this release because its checks change.
+     - sign-off's ``design`` and ``bench`` on both revisions, ``lock`` in
+       the release run
+   * - R20
+     - ``[frozen]`` cannot hold the macro placement of a fresh layout: its
+       ``placement`` item compares every start cell, and a new synthesis
+       renames and moves all of them.
+     - serious
+     - The base level's ``[frozen]`` table holds ports, pins, pin order,
+       outline and V7 to M9 against release 1.3's base floorplan, rebuilt
+       from its commit (``make release13-floorplan``). The project's
+       ``frozen-design-check`` holds the macro placement and supply shapes
+       against the same floorplan. The final level is held to the 2.0
+       base as before.
+     - sign-off's ``frozen`` and ``frozen-design-check`` on both revisions
+   * - R21
+     - The reference for the proof was neither sure to exist nor checked.
+       A clone without history lacks release 1.3's commit, and the
+       ``12_eco2`` DEF files were recorded in a run record only.
+     - serious
+     - The rebuild of release 1.3 fails with a plain message where the
+       commit is absent. The sha256 of all eight routed DEF files and both
+       ``12_eco2`` netlists are in ``runs/release_1_3_sums.txt``, and the
+       proof checks its netlist and DEF against them first.
+     - ``make release13-layouts``, the proof's record
+   * - R22
+     - Reading the expected latency from the design's package would let a
+       change that adds a stage and sets ``LATENCY`` to 27 pass the bench.
+     - serious
+     - The expected latency stays a constant of the bench, 26.
+     - the latency check of every run on both revisions
+   * - R23
+     - The proof paired ``GATE_ENABLE[5]`` by a name that the plan let
+       change, and the bit is constant in the checker's random runs, so it
+       pairs by neither name nor behaviour.
+     - serious
+     - The spare flop that holds the bit takes the name of the 2.0
+       netlist's register ``u_control_regs.gate_enable[5]``. A pairing
+       check (``scripts/register_pairs.py``) runs before the search and
+       stops the proof when any register or clock gate on either side has
+       no partner of the same name.
+     - ``make equiv-release13`` on both revisions, with its pairing
+       report; ``make equiv-release13-pairs-negative``
+   * - R23a
+     - With the ID unchanged, software could not tell a 2.0 die from a 1.3
+       die and would apply 1.3's macro gating workaround to both.
+     - minor
+     - ``ID[15:13]`` is the layout generation, 1 for 2.0 and 0 for every
+       release 1.x. The proof sets it to 0 in a copy of the RTL.
+     - ``range_error`` and ``gate_enable`` runs; the proof
+   * - R23b
+     - Spare flops placed before the clock tree cannot be dont_touch,
+       since the tree builder then stops.
+     - minor
+     - The spares are held as FIRM and their tie nets as dont_touch. The
+       scan stitch runs before them, and the chain reorder after the tree
+       takes only the stitched flops.
+     - ``spare-check`` against ``5_spare.def``; ``scan-check``
+   * - R23c
+     - Channel X's read mux of rows 2 and 5 moved about 19 um down inside
+       the channel (median y 139.9 to 121.0 um), not into the south band.
+     - minor
+     - The wording is fixed and the cause is studied in the respin.
+     - run record "Channel X overflow of the base revision", section
+       "Release 2.0: the cause, and a fix that costs too much setup"
+   * - R23d
+     - Release 1.3 has three mutant survivors, not two: ECO 2 added
+       ``~macro_gate_enable`` stuck at 0, caught by the free-clock scene of
+       the gating bench.
+     - minor
+     - The free-clock workload is now in sign-off's bench.
+     - sign-off's ``mutants`` on base

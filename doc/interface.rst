@@ -277,9 +277,9 @@ are not written.
    * - 0x000
      - ``ID``
      - [31:0], read only
-     - 0x4A50_0980 (base), 0x4A50_1980 (final)
-     - [31:16] 0x4A50, [15:12] revision (0 base, 1 final), [11:10] ECO level
-       (2), [9:0] ``ENTRIES``
+     - 0x4A50_2980 (base), 0x4A50_3980 (final)
+     - [31:16] 0x4A50, [15:13] layout generation (1), [12] revision (0 base,
+       1 final), [11:10] register level (2), [9:0] ``ENTRIES``
    * - 0x004
      - ``RESIDENT_COUNT``
      - [9:0]
@@ -319,11 +319,47 @@ are not written.
        ``req_last`` was at or above the smaller of ``RESIDENT_COUNT`` and
        ``ENTRIES``. Reads 0 while ``STATUS`` bit 8 is 0.
 
-The ECO level in ``ID`` is 2. Level 1 (0x4A50_0580 base, 0x4A50_1580 final)
-has ``RANGE_ERROR`` but not ``GATE_ENABLE`` bit 5, which there reads 0 and
-ignores writes. Level 0 (0x4A50_0180 base, 0x4A50_1180 final) has neither,
-and 0x014 is not mapped and reads 0. Software can tell from ``ID`` which of
-them exist.
+Identification and releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ID`` tells software which registers exist and which layout it talks to.
+The register level in [11:10] counts the register changes: level 0 has
+neither ``RANGE_ERROR`` nor ``GATE_ENABLE`` bit 5, level 1 has
+``RANGE_ERROR`` alone, and level 2 has both. The layout generation in
+[15:13] is 0 for every release 1.x layout and 1 for release 2.0. The table
+gives the values that have been built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Base
+     - Final
+     - Registers
+   * - 1.0 and 1.1
+     - 0x4A50_0180
+     - 0x4A50_1180
+     - level 0: 0x014 reads 0, ``GATE_ENABLE`` bit 5 reads 0 and ignores writes
+   * - 1.2
+     - 0x4A50_0580
+     - 0x4A50_1580
+     - level 1: ``RANGE_ERROR`` added in the base layers (ECO 1)
+   * - 1.3
+     - 0x4A50_0980
+     - 0x4A50_1980
+     - level 2: ``GATE_ENABLE`` bit 5 added in metal on spare cells (ECO 2)
+   * - 2.0
+     - 0x4A50_2980
+     - 0x4A50_3980
+     - level 2, with both ECOs written into the RTL and both revisions laid
+       out again
+
+Releases 1.3 and 2.0 have the same registers, latency and throughput, so
+only the generation field tells them apart. Software must read it before it
+applies any workaround for release 1.3's macro clock gating (bit 5 held at
+0, which costs about 52 mW for every parked slice), because a 2.0 die lacks
+the fault that the workaround is for. Release 1.x reads 0 in [15:13], so a
+driver written for 2.0 reads the older dies correctly.
 
 The error bits live in the core clock domain. A write of ``STATUS`` with a 1
 in bit 8 or 9 clears that bit in exactly one core cycle, the first core cycle

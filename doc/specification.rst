@@ -14,8 +14,8 @@ predicted jerk on pins that the base revision drives low.
 The ports, registers, handshakes, reset behaviour and the outcome of every
 meeting of requests are given in the interface document, "Interface of the
 JPP slice". This document gives the arithmetic, the pipeline, the clocking,
-the record store, the physical plan, the ECO of release 1.2, and the spare
-cells and ECO of release 1.3.
+the record store and the physical plan of release 2.0, with its spare cells,
+and at the end what releases 1.2 and 1.3 changed in metal.
 
 Normal operation
 ----------------
@@ -318,10 +318,12 @@ its enable path starts at a register one cycle ahead of the access. The
 macro's view charges 1.345 pJ on every clock edge whatever ``ce_in`` does,
 so an ungated store takes about 52 mW of clock power at TT even while the
 slice is parked. These gates differ from the datapath gates in two ways.
-Up to ECO level 1 they have no ``GATE_ENABLE`` bit, because they follow the
-access alone and so can never stop a clock that has work, and the register
-map stays as it is. ECO level 2 adds one bit for all 18, which can only hold
-them open (section "ECO 2"). They do not open during reset, because no flop
+``GATE_ENABLE`` bit 5 holds all 18 open through their test enables,
+which are ``scan_en`` OR NOT bit 5, so that software can run the macro
+clocks freely should the gating ever fail. The bit is set only at a control
+edge that finds both registered resets active and keeps its value through
+either reset alone, so a fault that clears it survives a recovery by one
+reset. They do not open during reset, because no flop
 stands behind them. In shift, ``scan_en`` opens them and holds the chip
 enables low, as for every other gate. The gate cell is chosen for the slew
 at the macro's 25 fF clock pin: ``ICGx1`` gives about 360 ps at SS, beyond
@@ -429,25 +431,33 @@ RTL freeze
 
 The RTL was frozen at commit 65d08c6, the last change of ``rtl/`` in the
 base revision of release 1.0. From there, an RTL change needs a reason from a
-report, a review or a failing test. The macro clock gates of release 1.1
-(commit 3bf8ee9) are such a change: the power table in "Integration of the
-JPP slice" (section Power) showed that the macros' clock power was most of a
-parked slice's power. They are the only change to ``rtl/`` since the freeze.
+report, a review or a failing test. Three changes have been made since:
 
-The range error register of release 1.2 (``RANGE_ERROR``) lifts the freeze
-once more, for a need of the chip's software rather than a fault. ``STATUS``
-bit 8 says that a request failed, and when the resident count shrinks
-between block timesteps, software must know which request it was to send
-that range again. The change is one read-only register and the ECO level in
-``ID``. It is made as a patch (``eco/eco1.patch``) that make applies to a
-copy of the release tree under ``build/eco1``, so ``rtl/`` and release 1.1's
-layouts stay as they are, and make still rebuilds those layouts to the same
-DEF files. Its build and targets are given below, in section "ECO 1".
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
 
-``GATE_ENABLE`` bit 5 of release 1.3 lifts the freeze a third time, for a
-risk in the macro clock gating rather than a failing test (section "ECO
-2"). It is a second patch, applied after ECO 1, and it is made in metal on
-the spare cells of section "Spare cells".
+   * - Change
+     - Reason
+     - Made as
+   * - macro clock gates
+     - the macros' clock power was most of a parked slice's power (power
+       table of "Integration of the JPP slice")
+     - RTL of release 1.1
+   * - ``RANGE_ERROR``
+     - software must know which request failed when the resident count
+       shrinks between block timesteps
+     - ECO 1 of release 1.2 in the base layers, RTL of release 2.0
+   * - ``GATE_ENABLE`` bit 5
+     - a way back to free macro clocks should the gating fail in silicon
+     - ECO 2 of release 1.3 in metal on spare cells, RTL of release 2.0
+
+Release 2.0 writes both ECOs into the modules that own the registers and the
+macro gates (``jpp_status``, ``jpp_control_regs``, ``jpp_record_store``) and
+sets ``ID[15:13]`` to 1. ``make equiv-release13`` proves the 2.0 RTL of
+each revision, with ``ID[15:13]`` set to release 1.3's value of 0, equal to
+release 1.3's routed ECO 2 netlist of that revision, the netlist that went
+to the wafer.
 
 The outline was fixed with the freeze: a die of 282.096 x 187.920 um (53,011 um²) and a core of 277.776 x 183.600 um at (2.16, 2.16),
 derived at 50% starting utilization from 11,460 um² of standard cells after
@@ -503,6 +513,15 @@ in the functional mode).
    * - starting utilization and outline
      - 50%, 3:2
      - ``layout-check``
+   * - macro placement and supply wiring, against release 1.3's base
+       floorplan (base) and the base layout (final)
+     - unchanged
+     - ``frozen-design-check``
+   * - spare cells: share of the standard cells, reach of every standard
+       cell, the register island, ties and loads, and no spare moved or
+       resized after its placement
+     - 1 to 2%, 25 um, 2 flops and 25 gates
+     - ``spare-check``
    * - request to first predicted record
      - 32 cycles
      - testbench figure ``latency_cycles``
@@ -510,133 +529,12 @@ in the functional mode).
      - 3 cycles
      - testbench figure ``cycles_per_record``
 
-ECO 1
------
-
-Release 1.2 is ECO level 1 (``ID[11:10]`` = 1, so ``ID`` reads 0x4A50_0580
-in the base revision and 0x4A50_1580 in the final one). It adds the register
-``RANGE_ERROR`` at 0x014, which keeps the first invalid request, as the
-interface document states in section "Range error register". Both revisions
-ship and their register maps must agree, so the change is made as a
-functional ECO on release 1.1's routed layouts of both revisions
-(``base_run17`` and ``final_run9``) rather than by a new layout run.
-
-make applies ``eco/eco1.patch`` to a copy of the tree under ``build/eco1``
-and synthesizes that copy with the release's settings. The ECO stage
-(``flow/eco1.tcl``) opens each revision's release 1.1 ``9_final`` database and
-takes from the new netlist only the cones that differ: the new registers, the
-fan-in of changed registers and outputs, the read select and the ``ID``
-constants, matched by register name. Gates that no longer drive anything are
-removed. New cells are legalized in free sites beside their drivers and
-loads with every other cell locked. Only the nets whose pins changed lose
-their wires and are routed again, and the result is finished with the same
-fill, checks and views as ``9_final``.
-
-The RTL adds 21 flops (the two 9-bit fields and bits 29 to 31), and about 110
-cells are expected in all, in the sequencer, the status unit and the control
-registers. Most of its choices follow from the release layout that it lands
-on:
-
-- The fields and both cause bits are formed in the cycle after the accepting
-  edge from the sequencer's own registers, ``next_entry`` and ``last_entry``,
-  and not from the request ports. The nets of ``req_first[8:0]`` and
-  ``req_last[8:0]`` start the worst setup path of the base revision
-  (``req_last[7]`` to a store address flop, +15.2 ps at SS), and a new load
-  on them would have them rerouted.
-- The new flops are on the ungated core clock, as the sticky bits are, and
-  each joins the nearest leaf whose gate ancestry is that of the sticky bits.
-  The register loads at a single edge, and an invalid request opens no
-  gate, so a flop on a control clock leaf or behind a datapath gate could
-  miss it. The tree gets no new buffer, so the load added to each leaf is
-  budgeted against the skew left under 80 ps, which is 22.6 ps in the base
-  revision and 27.3 ps in the final one.
-- The new flops are scan flops, stitched into the chain whose clock leaf is
-  nearest. There are still 16 chains with their ends at the frozen pins, and
-  a chain that gains an odd number of flops changes its polarity at
-  ``scan_out``.
-- The 32 ``axi_rdata`` flops are already in the release 1.1 netlists, so the
-  read select needs no new output flop. The cells that drove constant data
-  into the bits that read 0 in every register of release 1.1 are removed.
-- Timing and hold repair read sign-off's parasitics of the release layout
-  and keep every cell and net of the start layout, so they can only size the
-  new cells and insert buffers and hold cells on the new nets. Hold is looked
-  at only on the endpoints of the changed cones. A repair of the whole layout
-  pads endpoints that already meet hold and resizes cells of the start
-  layout, as the run in "ECO stage on the base layout" shows (260 buffers, 23
-  resized cells and 669 rerouted nets on a layout with nothing to fix).
-- A start net that the patch taps gets a single buffer beside its driver,
-  which drives the new loads, so that no path of the start layout slows down.
-
-Each ECO'd revision is signed off with ``signoff/jpp_slice_eco1.toml`` (name
-``jpp_slice_eco1-<revision>``). It has the limits and revision file of
-release 1.1, the patched copy's design and netlist, and a ``[frozen]`` table
-against that revision's release 1.1 ``9_final``: ports, pins, pin order,
-outline, the supply-only layers V7 to M9, the placement (only the named cells
-that the patch replaces may go) and the clock tree (the new flops listed as
-added sinks). ``make signoff`` signs off both ECO'd revisions together with
-the other levels (section "Targets of release 1.3"). The patched testbench
-keeps every run of the released one, adds the run ``range_error``, and must
-fail on release 1.1's netlist.
-
-The ECO'd revisions have these targets. Power is taken at TT with the macros
-by their view, and its limits are those of release 1.1.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 20 30
-
-   * - Target
-     - Limit
-     - Check
-   * - sign-off of ``jpp_slice_eco1-<revision>`` under release 1.1's limits,
-       both modes, every corner
-     - SIGNOFF PASS
-     - ``make signoff``
-   * - cells of the start layout moved or resized
-     - 0
-     - ECO stage, sign-off ``[frozen]``
-   * - nets rerouted (about 1% of the 98,386 nets of the base layout)
-     - 1,000
-     - ECO stage, sign-off ``[frozen]``
-   * - request port nets ``req_first[8:0]`` and ``req_last[8:0]``
-     - untouched
-     - ECO stage
-   * - skew over every core-clock sink (new flops and macro clock pins
-       included), every corner and mode
-     - 80 ps
-     - ``skew-check``
-   * - request to first predicted record
-     - 26 cycles
-     - testbench figure ``latency_cycles``
-   * - interval between records
-     - 3.0 cycles
-     - testbench figure ``cycles_per_record``
-   * - parked slice
-     - 6 mW
-     - ``make power-table``
-   * - full load
-     - 66 mW base, 72 mW final
-     - ``make power-table``
-   * - coverage of the patched copy
-     - 90%
-     - sign-off ``coverage``
-   * - mutants caught in the patched copy
-     - 85%
-     - sign-off ``mutants``
-
 Spare cells
 -----------
 
-Release 1.3 adds spare cells to the ECO'd layout of each revision, so that
-later changes can be made in metal alone. The spare stage starts from
-``10_eco`` of release 1.2, keeps every cell of it in its place and size, and
-puts islands of unused cells into sites that held fill. Its result is the
-database ``11_spare``, signed off as ``jpp_slice_spare-<revision>``. The
-cell layers of ``11_spare`` are the base layers of every later ECO of the
-block.
-
-An island holds the cells for the fixes that a metal ECO of this block
-needs:
+Every 2.0 layout carries islands of unused cells in its base layers, so that
+a later fix can be made in metal alone. An island holds the cells that a
+metal fix of this block needs:
 
 .. list-table::
    :header-rows: 1
@@ -654,9 +552,9 @@ needs:
    * - a long net across a macro column
      - ``BUFx6f``, ``BUFx2``
 
-Most islands have the standard mix. One island, the register island, is
-placed beside the ``GATE_ENABLE`` and ``STATUS`` flops at the west end of
-the band and holds enough for one register fix. The gates and flops are RVT
+Most islands have the standard mix. The register island stands beside the
+``GATE_ENABLE`` and ``STATUS`` flops and holds enough for one register fix.
+The mix is release 1.3's, which ECO 2 used. The gates and flops are RVT
 cells and the ties LVT.
 
 .. list-table::
@@ -669,206 +567,88 @@ cells and the ties LVT.
    * - ``SDFHx1``
      - 1
      - 2
-   * - ``NAND2x1``
-     - 3
-     - 5
-   * - ``NOR2x1``
-     - 3
-     - 5
-   * - ``AOI21x1``
-     - 2
-     - 3
-   * - ``OAI21x1``
-     - 2
-     - 3
-   * - ``AOI22x1``
-     - 2
-     - 2
-   * - ``OAI22x1``
-     - 2
-     - 2
+   * - ``NAND2x1``, ``NOR2x1``
+     - 3, 3
+     - 5, 5
+   * - ``AOI21x1``, ``OAI21x1``
+     - 2, 2
+     - 3, 3
+   * - ``AOI22x1``, ``OAI22x1``
+     - 2, 2
+     - 2, 2
    * - ``INVx2``
      - 3
      - 4
-   * - ``BUFx2``
-     - 1
-     - 1
-   * - ``BUFx6f``
-     - 2
-     - 2
-   * - gates and flops
-     - 21 (50 inputs)
-     - 29 (69 inputs)
-   * - ``TIELOx1``, one for every 20 inputs or part of it
+   * - ``BUFx2``, ``BUFx6f``
+     - 1, 2
+     - 1, 2
+   * - ``TIELOx1``, one for each group of at most 20 inputs
      - 3
      - 4
    * - ``TIEHIx1``
      - 1
      - 1
 
-The register island is centred on the mean position of the ``GATE_ENABLE``
-and ``STATUS`` flops. The other centres come from a greedy cover of the
-standard cells on a 1 um grid. Each step puts an island on the bin with the
-most uncovered standard cells within 18 um (Manhattan), then counts every
-cell within 22 um of that centre as covered, and the register island covers
-its own 22 um in the same way. The cover stops when no cell is left.
+The islands are planned on the first global placement (``5_scan_stitch``),
+by ``scripts/spare_islands.py``. The register island is centred on the mean
+position of the ``GATE_ENABLE`` and ``STATUS`` flops. The other centres come
+from a greedy cover on a 1 um grid: each step puts an island on the bin with
+the most uncovered cells within 18 um (Manhattan), then counts every cell
+within 22 um of it as covered. Two things of a global placement would
+mislead the cover. Cells that the placer left on a macro are left out,
+because legalization moves them to the macro's edge, where other islands
+reach them. Each signal pin counts as a cell, because placement puts the
+port buffers beside the pins after the plan is made.
 
-Each gate and flop of an island takes the nearest free place to the island
-centre. A place is clean when no held M2 lies over the cell or within 80 nm
-of its sides. A flop always needs a clean place, because it has M2 inside.
-Another cell without a clean place within 16 um takes the nearest place
-where every one of its pins keeps at least two M2 track points clear of held
-M2. We need those track points because the tie nets, and later every ECO
-net, are routed with all other wires held. The fill is placed again around
-the islands.
-
+The stage ``5_spare`` (``flow/spare_place.tcl``) then gives each spare the
+nearest free sites to its island's centre, with one free site at each side,
+and holds it as FIRM. Free sites are those of the rows less the macros and
+their halos, the fixed cells and the blockages, and the placed logic does not
+count, because the incremental placement of ``6_place`` spreads it around
+the spares. FIRM keeps every later step from moving or resizing a spare,
+and the tree builder is not hindered as it would be by dont_touch cells.
 Every input of a spare, the flop's clock pin included, is tied to a low tie
-of its own island. The island's cells are split by place into one group for
-each low tie (one tie for every 20 inputs, 17 on average and at most 43 in base), and each tie takes the free place
-nearest the middle of its group, so that the tie nets stay short. Outputs
-are left open, and the high tie drives nothing until an ECO uses it. The
-spare cells and their tie nets are marked dont_touch. The names are
-``spare_<island>_<kind>_<n>``, with the register island ``r0`` and the
-others ``i01`` onwards (for example ``spare_i07_nand2_2`` or
-``spare_r0_flop_1``), and the tie nets are ``spare_tie_<island>_<n>``.
+of its own island. The island's cells are cut, west to east, into groups of
+even input counts, at most 20 each, and each group's tie stands amid it. The
+tie nets are dont_touch, so that repair neither buffers nor splits them, and
+they are routed with every other net. The scan stitch runs before the
+spares exist and the chain reorder of the clock stage takes only the
+stitched flops, so no spare flop is in a chain. The names are
+``spare_<island>_<kind>_<n>``, with the register island ``r0`` (for example
+``spare_i07_nand2_2`` or ``spare_r0_flop_1``), and the tie nets are
+``spare_tie_<island>_<n>``.
 
-On a routed database the router moves neighbouring wires and clock trunks
-as well as the nets it is given, whatever their wire type or dont_touch.
-The tie nets are therefore routed in a scratch session read from the placed
-DEF, in which every other net keeps its wiring as special wiring, and they
-are kept on M2 and M3. On M4 the register island's ties ran beside two nets
-of the base revision's worst setup path and took 1.2 ps from it. Their
-wiring is then spliced into the layout's DEF, which is read back and
-finished as ``11_spare`` with the same fill, checks and views as ``10_eco``.
-The stage lists the nets whose wiring differs from ``10_eco``, clock nets
-apart. It fails on a clock net that differs, on any other differing net
-that is not a tie net, and on a cell of ``10_eco`` that was moved, resized,
-or removed without being fill.
+The spare check (``spare-check``) reads the routed layout. Every standard
+cell must lie within 25 um of a spare gate or flop, the spares must come to
+1 to 2% of the standard cells, at least two spare flops and 25 spare gates
+must lie within 25 um of every ``GATE_ENABLE`` and ``STATUS`` flop, every
+spare input must be driven by a low tie of its own island, no spare output
+may have a load, and every spare must stand with the master, place and
+orientation that ``5_spare`` gave it.
 
-Besides the reach and share in section "Targets of release 1.3", the spare
-check (``scripts/spare_check.py``) holds each layout to two rules. At least
-two spare flops and 25 spare gates lie within 25 um of every
-``GATE_ENABLE`` and ``STATUS`` flop. Every spare input is driven by a low
-tie of its own island, and no spare output has a load.
+Levels and releases
+-------------------
 
-The spare stage of the base revision placed 55 islands with 1,384 spare
-cells (1,163 gates and flops, 221 ties) on 166 tie nets, 1.57% of the 87,964
-standard cells of ``10_eco``, and the farthest standard cell lies 18.4 um from a spare
-gate or flop. The stage of the final revision placed 59 islands with 1,484
-spare cells on 178 tie nets.
+``make signoff`` signs off ``jpp_slice-base`` and ``jpp_slice-final`` on the
+2.0 layouts, each with the project's own checks, and then checks both routed
+DEF files against ``runs/layout_sums.txt``. The base level is held to release
+1.3's base floorplan, which make builds from release 1.3's commit in
+``build/release_1_3`` (``make release13-floorplan``). It needs a clone with
+history and fails with a plain message in a clone that lacks the commit.
 
-Once a spare level is signed off, the sha256 of its routed DEF is recorded,
-and make fails when a rebuild of ``11_spare`` gives another DEF. The spare
-stage is not changed after that, because wafers carry these islands and
-every later ECO must start from the same database.
+Release 1.3 still builds. ``make release13-layouts`` rebuilds its eight
+layouts from its commit and checks them against ``runs/release_1_3_sums.txt``,
+which also holds the sums of both ECO 2 netlists that the proof reads.
 
-ECO 2
------
+Earlier releases
+----------------
 
-Release 1.3 is ECO level 2 (``ID`` reads 0x4A50_0980 in the base revision
-and 0x4A50_1980 in the final one). It adds ``GATE_ENABLE`` bit 5, which
-controls the 18 macro clock gates together, as the interface document
-states in section "Macro clock gating".
-
-The macro clock gates of release 1.1 have no software bit. Their enable
-starts at a register one cycle ahead of the access, the macros' timing
-rests on a view that is typical only, and the gated macro clock pins carry
-a 16 ps hold guard for a gap between the flow's extraction and sign-off's
-(run record "Extraction gap at the gated macro clocks"). If silicon shows
-a fault in this gating, software clears bit 5 and the macro clocks run
-freely, as in release 1.0. The price is release 1.0's macro clock power,
-about 52 mW more per slice at TT by the view.
-
-Bit 5 reaches each macro gate through its test enable, which becomes
-``scan_en`` OR NOT bit 5. The chip enables and the shift path are
-unchanged, so every record, the latency of 26 cycles and the interval of
-three cycles a record are the same for either value. The flop of bit 5 is
-on the control clock like the other ``GATE_ENABLE`` bits. It keeps its
-value through either reset alone and returns to 1 only at a control edge
-that finds both registered resets active.
-
-The change is made on ``11_spare`` of each revision from spare cells alone.
-No cell is added, moved, resized or removed, fill included. The mapping
-follows these rules:
-
-- A spare that the ECO uses leaves its tie net.
-- The test enable pins of the 18 macro gates leave the scan enable net for
-  the new OR term.
-- An ``ID`` bit that changes is rewired to a net that another read term
-  already carries, where one exists.
-- The new flop joins the nearest control clock leaf that feeds the other
-  ``GATE_ENABLE`` bits, and the scan chain of that leaf.
-- The net to the 18 gates is buffered by spare buffers. Each channel has a
-  launching buffer beside the cone's output and one buffer amid its six
-  gates, with a repeater halfway on a branch longer than 150 um.
-- Only the nets whose pins changed are routed, in a scratch session with
-  every other net held, and spliced in as in the spare stage.
-
-The cones that differ from the spare layout's netlist are found as in ECO 1
-and then mapped by synthesis onto the spare kinds alone (NAND2, NOR2, AOI21,
-OAI21, AOI22, OAI22, INVx2 and the buffers), with every other cell barred.
-Each mapped gate takes the nearest free spare of its kind beside its
-sources, so that the strong buffers drive the long wires, and the stage
-fails and names the kind when the islands have none left. The new flop is
-the spare flop nearest the ``GATE_ENABLE`` flops. Start cells that the
-rewired pins leave without a load stay in place with their outputs open. The
-OR term reads ``scan_en`` from a leaf of its buffer tree, as the other loads
-do. Neither changed ``ID`` bit is carried by a start net, because the read
-data flops hold their value through a feedback term, so both take gates.
-
-Targets of release 1.3
-----------------------
-
-The two new levels of each revision have these targets. Power is taken at
-TT with the macros by their view. Reach is measured from centre to centre
-(Manhattan), and the share of spare cells counts the ties against the
-standard cells of ``10_eco``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 36 36
-
-   * - Target
-     - Spare level, both revisions
-     - ECO 2 level, both revisions
-   * - sign-off, both modes, every corner, under the same limits
-     - SIGNOFF PASS
-     - SIGNOFF PASS
-   * - cells moved, resized
-     - 0, 0
-     - 0, 0
-   * - cells added, removed
-     - spares added, fill alone removed
-     - 0, 0
-   * - nets rerouted
-     - at most 300
-     - at most 300
-   * - clock nets rewired
-     - none
-     - the new flop's leaf only
-   * - setup at SS, hold at FF
-     - release 1.2's figure within 1 ps
-     - at least 0, with the change given in the ECO record
-   * - skew over every core sink, macro clock pins included
-     - at most 80 ps
-     - at most 80 ps
-   * - spare cells
-     - 1 to 2% of the placed standard cells, every standard cell within
-       25 um of a spare gate or flop
-     - every cell used is a spare, listed in the ECO record with its
-       distance from its loads
-   * - parked slice, full load
-     - release 1.1's limits (6 mW, 66 mW base, 72 mW final)
-     - the same with bit 5 at 1, and the figures with bit 5 at 0 reported
-   * - latency, interval between records
-     - 26 cycles, 3.0 cycles
-     - the same with bit 5 at 0 and at 1
-   * - coverage, mutants caught
-     - as release 1.2
-     - 90% and 85% of the patched copy
-
-``make signoff`` signs off all eight levels: both revisions of release 1.1,
-both ECO 1 levels, both spare levels and both ECO 2 levels. It also checks
-the routed DEF files of ``9_final``, ``10_eco`` and ``11_spare`` against
-their recorded sums. For a working run, ``SIGNOFF_LEVELS`` selects fewer
-levels.
+Release 1.1's layouts carry the RTL of the freeze with the macro clock
+gates. Release 1.2 added ``RANGE_ERROR`` to them as ECO 1, in the base
+layers, and release 1.3 added spare islands to the routed ECO 1 layouts and
+then ``GATE_ENABLE`` bit 5 as ECO 2, in metal on those spares. The register
+level in ``ID[11:10]`` counts these changes, and the interface document
+gives in section "Identification and releases" how software tells the
+releases apart. The patches, stages, levels and records of the ECOs stand
+at release 1.3's commit, 6f3f139 (``eco/README.rst``), and their run records
+remain in ``runs/``.
