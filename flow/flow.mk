@@ -116,6 +116,21 @@ $(LAYOUT_BUILD)/images/floorplan.png: scripts/floorplan_image.tcl $(LAYOUT_BUILD
 	  LAYOUT_IMAGE=$(abspath $@) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  openroad -gui -no_splash -exit scripts/floorplan_image.tcl > $(@D)/floorplan.log 2>&1
 
+# the routed layout with its spare islands marked, and a view of one corner
+$(LAYOUT_BUILD)/images/spares.png: scripts/mark_image.tcl $(LAYOUT_BUILD)/9_final.def
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(@D)) LAYOUT_DEF=$(abspath $(LAYOUT_BUILD)/9_final.def) \
+	  LAYOUT_IMAGE=$(abspath $@) PLATFORM_DIR=$(PLATFORM_DIR) MARK_PATTERN='spare_*' \
+	  openroad -gui -no_splash -exit scripts/mark_image.tcl > $(@D)/spares.log 2>&1
+
+spare-images: $(LAYOUT_BUILD)/images/spares.png
+	for image in spares spares_zoom; do \
+	  test -s $(LAYOUT_BUILD)/images/$$image.png || { echo "spare-images: no $$image.png"; exit 1; }; \
+	  convert $(LAYOUT_BUILD)/images/$$image.png -resize 900x -colors 256 PNG8:runs/images/$(REVISION)_$$image.png; \
+	done
+
+.PHONY: spare-images
+
 $(LAYOUT_BUILD)/6_place.def $(LAYOUT_BUILD)/6_place.v: $(LAYOUT_BUILD)/6_place.odb
 $(LAYOUT_BUILD)/2_scan_swap.def: $(LAYOUT_BUILD)/2_scan_swap.odb
 

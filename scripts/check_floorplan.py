@@ -377,6 +377,11 @@ def scan_chains(check, settings, design, masters):
                 continue
             loads.setdefault(net, []).append((inst, pin))
             drivers.setdefault((inst, pin), net)
+    # unused spare flops, their clock tied low, are in no chain
+    spares = {f for f in flops if f.startswith("spare_") and drivers.get((f, "CLK"), "").startswith("spare_tie_")}
+    if spares:
+        check.figure(f"{len(spares)} unused spare flops (clock tied low) left out of the chains")
+    flops -= spares
     port_net = {}
     for net, terms in design["nets"].items():
         for inst, pin in terms:
