@@ -35,29 +35,34 @@ hold-classes:
 
 .PHONY: hold-classes
 
-# Hold buffers on the worst setup paths: the paths at SS, then at FF the hold
-# path through each hold buffer on them. Sign-off's own extraction of each
-# corner is read where it exists (SETUP_PADS_PARASITICS), else the flow's.
+# Hold buffers on the worst setup paths: the paths at SS in the functional
+# mode, then at FF the hold path through each hold buffer on them, in each
+# mode. Sign-off's own extraction of each corner is read where it exists
+# (SETUP_PADS_PARASITICS), else the flow's.
 SETUP_PADS_WORK = $(CHECKS_DIR)/setup_pads
 SETUP_PADS_PATHS ?= 10
 SETUP_PADS_PARASITICS ?= build/signoff/$(REVISION)/parasitics
 
+# $(call setup_pads_session,CORNER,MODE)
+define setup_pads_session
+spef=$(SETUP_PADS_PARASITICS)/$(1).spef; [ -s $$spef ] || spef=$(HOLD_CLASSES_SPEF); \
+echo "setup-pads: $(1) $(2) on $$spef"; \
+PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_CORNER=$(1) CHECK_SDC=constraints/jpp_slice.$(2).sdc CHECK_NETLIST=$(HOLD_CLASSES_NETLIST) \
+  CHECK_SPEF=$$spef CHECK_REPORT=$(SETUP_PADS_WORK)/$(1)_$(2).rpt CHECK_PATHS=$(SETUP_PADS_PATHS) \
+  CHECK_PADS=$(SETUP_PADS_WORK)/pads.txt \
+  timeout $(CHECK_TIMEOUT) $(HOLD_CLASSES_TIMER) -threads $(CHECK_THREADS) -no_splash -exit scripts/setup_pads.tcl \
+  > $(SETUP_PADS_WORK)/$(1)_$(2).log 2>&1 || { tail -20 $(SETUP_PADS_WORK)/$(1)_$(2).log; exit 1; }
+endef
+
 setup-pads: SHELL := /bin/bash
 setup-pads:
 	@mkdir -p $(SETUP_PADS_WORK)
-	@$(call need_files,setup-pads,$(HOLD_CLASSES_NETLIST) $(HOLD_CLASSES_SDC))
-	@for corner in SS FF; do \
-	  spef=$(SETUP_PADS_PARASITICS)/$$corner.spef; [ -s $$spef ] || spef=$(HOLD_CLASSES_SPEF); \
-	  echo "setup-pads: $$corner on $$spef"; \
-	  PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_CORNER=$$corner CHECK_SDC=$(HOLD_CLASSES_SDC) CHECK_NETLIST=$(HOLD_CLASSES_NETLIST) \
-	    CHECK_SPEF=$$spef CHECK_REPORT=$(SETUP_PADS_WORK)/$$corner.rpt CHECK_PATHS=$(SETUP_PADS_PATHS) \
-	    CHECK_PADS=$(SETUP_PADS_WORK)/pads.txt \
-	    timeout $(CHECK_TIMEOUT) $(HOLD_CLASSES_TIMER) -threads $(CHECK_THREADS) -no_splash -exit scripts/setup_pads.tcl \
-	    > $(SETUP_PADS_WORK)/$$corner.log 2>&1 || { tail -20 $(SETUP_PADS_WORK)/$$corner.log; exit 1; }; \
-	  if [ $$corner = SS ]; then $(CHECK_PYTHON) scripts/setup_pads.py --setup $(SETUP_PADS_WORK)/SS.rpt \
-	    --list $(SETUP_PADS_WORK)/pads.txt || exit 1; fi; \
-	done
-	$(CHECK_PYTHON) scripts/setup_pads.py --setup $(SETUP_PADS_WORK)/SS.rpt --hold $(SETUP_PADS_WORK)/FF.rpt \
-	  | tee $(CHECKS_DIR)/setup_pads.txt
+	@$(call need_files,setup-pads,$(HOLD_CLASSES_NETLIST) constraints/jpp_slice.func.sdc constraints/jpp_slice.shift.sdc)
+	@$(call setup_pads_session,SS,func)
+	$(CHECK_PYTHON) scripts/setup_pads.py --setup $(SETUP_PADS_WORK)/SS_func.rpt --list $(SETUP_PADS_WORK)/pads.txt
+	@$(call setup_pads_session,FF,func)
+	@$(call setup_pads_session,FF,shift)
+	$(CHECK_PYTHON) scripts/setup_pads.py --setup $(SETUP_PADS_WORK)/SS_func.rpt --hold $(SETUP_PADS_WORK)/FF_func.rpt \
+	  --hold-shift $(SETUP_PADS_WORK)/FF_shift.rpt | tee $(CHECKS_DIR)/setup_pads.txt
 
 .PHONY: setup-pads

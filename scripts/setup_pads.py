@@ -38,7 +38,8 @@ def read_paths(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--setup", required=True, help="the SS report")
-    parser.add_argument("--hold", help="the FF report through the pads")
+    parser.add_argument("--hold", help="the FF report through the pads, functional mode")
+    parser.add_argument("--hold-shift", help="the same in shift")
     parser.add_argument("--list", help="write the pads of the setup report here")
     args = parser.parse_args()
 
@@ -51,22 +52,28 @@ def main():
                 out.write(pad + "\n")
         return 0
 
-    served = {}
-    if args.hold:
-        with open(args.hold) as stream:
-            text = stream.read()
-        for section in re.split(r"^== pad ", text, flags=re.M)[1:]:
-            name = section.split()[0]
-            hold = read_paths_text(section)
-            served[name] = hold
-    print("rank | setup slack ps | start | end | hold pads | hold path through each pad (end, slack at FF)")
+    def served_by(report):
+        served = {}
+        if report:
+            with open(report) as stream:
+                text = stream.read()
+            for section in re.split(r"^== pad ", text, flags=re.M)[1:]:
+                served[section.split()[0]] = read_paths_text(section)
+        return served
+
+    functional = served_by(args.hold)
+    shift = served_by(args.hold_shift)
+    paths.sort(key=lambda path: path["slack"])
+    print("rank | setup slack ps | start | end | hold pads | hold path through each pad at FF "
+          "(functional end and slack; shift slack)")
     for rank, path in enumerate(paths, 1):
         notes = []
         for pad in path["pads"]:
-            if pad in served and served[pad]:
-                notes.append(f"{pad}: {served[pad]['end']} {served[pad]['slack']:+.1f}")
-            else:
-                notes.append(f"{pad}: no hold path read")
+            func = functional.get(pad)
+            scan = shift.get(pad)
+            text = f"{pad}: " + (f"{func['end']} {func['slack']:+.1f}" if func else "no functional hold path")
+            text += "; shift " + (f"{scan['slack']:+.1f}" if scan else "none")
+            notes.append(text)
         print(f"{rank} | {path['slack']:.1f} | {path['start']} | {path['end']} | {len(path['pads'])} | "
               + ("; ".join(notes) if notes else "none"))
     return 0

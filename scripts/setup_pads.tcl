@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 
 set platform_dir $::env(PLATFORM_DIR)
 set corner $::env(CHECK_CORNER)
-set report_dir $::env(CHECK_REPORT_DIR)
+
 if {$corner ni {SS TT FF}} {
   error "setup_pads: corner $corner is none of SS, TT, FF"
 }

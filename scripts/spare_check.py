@@ -182,7 +182,7 @@ def main():
 
     report.extend(f"FAIL {failure}" for failure in failures)
     if failures:
-        report.append(f"FAIL {failures[0]}")
+        report.append("FAIL " + "; ".join(failures))
     else:
         report.append(f"PASS share {100 * share:.2f}%, farthest cell {worst[0]:.1f} um, register island "
                       f"{near['flop']} flops and {near['gate']} gates, ties and loads clean")
