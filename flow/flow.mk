@@ -126,7 +126,7 @@ $(LAYOUT_BUILD)/images/spares.png: scripts/mark_image.tcl $(LAYOUT_BUILD)/9_fina
 spare-images: $(LAYOUT_BUILD)/images/spares.png
 	for image in spares spares_zoom; do \
 	  test -s $(LAYOUT_BUILD)/images/$$image.png || { echo "spare-images: no $$image.png"; exit 1; }; \
-	  convert $(LAYOUT_BUILD)/images/$$image.png -resize 900x -colors 256 PNG8:runs/images/$(REVISION)_$$image.png; \
+	  convert $(LAYOUT_BUILD)/images/$$image.png -resize 900x -colors 256 PNG8:runs/images/$(REVISION)_$${image}_2_0.png; \
 	done
 
 .PHONY: spare-images
