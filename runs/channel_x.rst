@@ -459,3 +459,101 @@ Not checked
 - The detailed route was not inspected net by net. Its reports show no
   violation, so the overflow was absorbed, but the detours it took were not
   measured.
+
+Release 2.0: the cause, and a fix that costs too much setup
+-----------------------------------------------------------
+
+Synthesis builds each bit's read mux as a chain of three cells: an
+``AO32x1`` head and two ``AO221x1``, the last of which feeds the capture
+flop. The chain takes the three row pairs in no order of the rows. In
+third 0 all 256 chains run rows 0/3, then 2/5, then 1/4, then the flop. So
+the cell of rows 2 and 5 has its read data at the top of the column (y 139
+to 151 um), its chain input from the head at the bottom (median y 53 um)
+and its output into the cell of rows 1 and 4 in the middle (median y 99
+um). Left to the placer, it goes halfway down to them, to a median y of
+122 um in the 2.0 base layout, and its 512 read data nets run down the
+channel on the vertical layers. Third 2 shows the mirror image in channel
+Z (all its chains run 2/5, 0/3, 1/4, and the rows 0/3 cells rise to a
+median of 76.7 um), and third 1 mixes both orders. The netlist of release
+1.0 had another chain order, whose cells stood at the macros' edge.
+
+The fix in the data flow's terms holds each cell that takes read data
+level with its read data pins, between the two macros' halos, as
+``place_global.tcl`` holds the macro clock gates. Three other ways were
+judged too: the chains rewired in the order of the rows (the three pair
+terms of an OR chain change places, so the function stays), in both
+directions and mixed by third, and each of them with the hold. The figures
+are overflowing gcells at the first global route of the route stage, on
+each run's own ``7_clock``, and setup at SS from the stage logs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Channel X
+     - X vertical
+     - X in the band
+     - Channel Z
+     - Die
+     - Setup at ``7_clock``
+   * - 2.0 flow as released (``base_run18``)
+     - 348
+     - 235
+     - 274
+     - 79
+     - 926
+     - 15.6
+   * - rewired 2/5, 1/4, 0/3
+     - 174
+     - 81
+     - 24
+     - 39
+     - 430
+     - 8.0
+   * - rewired 0/3, 1/4, 2/5
+     - 58
+     - 17
+     - 33
+     - 40
+     - 406
+     - 3.2
+   * - rewired, order by third
+     - 174
+     - 73
+     - 73
+     - 32
+     - 370
+     - 1.6
+   * - read mux held at its read data
+     - 85
+     - 25
+     - 32
+     - 14
+     - 210
+     - 2.3
+   * - held and rewired 2/5, 1/4, 0/3
+     - 132
+     - 74
+     - 16
+     - 60
+     - 348
+     - 14.3
+
+The hold cuts channel X from 348 to 85 gcells and the die from 926 to 210,
+and the read data and read mux outputs in X's overflowing gcells from
+3,193 net-gcell incidences to 449. Its cost is setup. Held at the top,
+the rows 2/5 cell of third 0 puts a 95 um chain net between the head and
+itself, and the worst path runs from ``select_right`` through the head,
+that net, the held cell and the rows 1/4 cell into ``record``. The cells
+are dont_touch for repair, which can only buffer their nets. Taken
+through routing (``base_hold_1``), the hold left -28.5 ps at SS after the
+route stage's repair, where the released flow has +15.1 ps. Rewiring
+moves the capture flops with the chain's end and made X swing between 58
+and 174 from one run to the next, so it is no fix either.
+
+So release 2.0 keeps release 1.1's placement of the read mux, and channel
+X overflows 348 gcells at the first global route (395 in release 1.1).
+The detailed route absorbs it: both 2.0 layouts route with no violation.
+A fix needs the chain order written into the netlist by synthesis, with
+the capture flops kept where their loads are, or the held cells free for
+repair to size; neither was tried here.

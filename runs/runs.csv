@@ -63,3 +63,13 @@ final_eco2_1,2026-12-26,7c6af6d,ECO 2 in metal (12_eco2),21.0,0,7.8,0,0,14033,30
 eco2_base_signoff_1,2026-12-26,b4f3683,sign-off,14.0,0,7.1,0,0,12624,27.7,"whole sign-off of jpp_slice_eco2-base on base_eco2_1 with --record: SIGNOFF PASS, 29 passed; frozen 11 of 11 with base_layers, 0 added, removed, moved or resized, 94 nets rerouted; coverage 100% and 99.5%, mutants 28 of 30 (control survivor 95 caught by the gating bench); power_mw 92.37; own checks 6 of 6 (skew 57.5 ps)"
 eco2_final_signoff_1,2026-12-26,b4f3683,sign-off,21.0,0,7.8,0,0,14033,30.1,"whole sign-off of jpp_slice_eco2-final on final_eco2_1 with --record: SIGNOFF PASS, 29 passed; frozen 11 of 11 with base_layers, 0 added, removed, moved or resized, 96 nets rerouted; coverage 100% and 99.5%, mutants 28 of 30; power_mw 98.55; own checks 6 of 6 (skew 52.5 ps)"
 release_7,2026-12-27,6f3f139,sign-off (eight levels),14.0,0,7.1,0,0,12624,27.7,"make signoff SIGNOFF_ARGS=--release from a clean clone of 6f3f139 beside the locked limits: routed DEFs identical to base_run17, final_run9, base_eco1_1, final_eco1_1, base_spare_1, final_spare_1, base_eco2_1 and final_eco2_1; SIGNOFF PASS at all eight levels with lock and record checks, own checks and hand-off checks passing; first pass 272 minutes, stopped by a full disk in the eco2-final sign-off, which release_7b ran again in the same clone (29 minutes); figures of eco2-base; a clone of 1ee9ced rebuilt both 9_final and both 10_eco layouts beside it to the same DEFs"
+base_run18,2026-12-27,dc95af0,final,3.7,0,5.6,0,0,,26.9,"release 2.0 base (flow 5de0657): 2.0 RTL, 71,223 synthesized cells, starting utilization 49.03% (49.8% with the spares' 173 um2); 64 spare islands with 1,660 cells placed as FIRM after the first global placement; 3,760 hold buffers at the clock and route stages; first global route: channel X 348 overflowing gcells, die 926; routed with no violation"
+final_run10,2026-12-27,dc95af0,final,10.4,0,6.6,0,0,,25.6,"release 2.0 final (flow 5de0657): 84,441 synthesized cells, starting utilization 56.40% (57.2% with the spares); 64 islands, 1,662 spare cells; 3,175 hold buffers at the clock and route stages; routed with no violation"
+base_hold_1,2026-12-27,dc95af0,route,-28.5,-2664.8,5.1,,,,,"base_run18 with each read mux cell held level with its read data after the first global placement: channel X 85 overflowing gcells at the first global route (348), die 210 (926); setup -28.5 ps after the route stage against +15.1 ps; not adopted (runs/channel_x.rst)"
+trial_1200_1,2026-12-27,dc95af0,route,-40.5,-11172.8,7.1,,,,,"1200 MHz trial of the 2.0 base RTL (flow f158f8d, constraints/trial_1200): 1,731 endpoints below 0 and 1,457 below -50 ps before placement repair, none after it, 621 below 0 and none below -50 ps routed; finish stopped on SLVT 37.7% (runs/trial_1200.rst)"
+release13_rebuild_1,2026-12-27,6f3f139,ECO 2 (12_eco2),,,,,,,,"make release13-layouts: release 1.3 rebuilt from its commit in build/release_1_3/tree; all eight routed DEF files and both ECO 2 netlists equal runs/release_1_3_sums.txt"
+proof_base_1,2026-12-27,dc95af0,proof,,,,,,,,"make equiv-release13 on base: 2.0 RTL with generation 0 equals release 1.3's 12_eco2.v, exit 0 in 111 s; pairing 12,626 registers and 24 clock gates, none unpaired, 55 unused spares (runs/proof_2_0.rst)"
+proof_final_1,2026-12-27,dc95af0,proof,,,,,,,,"make equiv-release13 on final: exit 0 in 64 s; pairing 13,657 registers and 24 clock gates, none unpaired, 59 unused spares"
+base_signoff_9,2026-12-27,dc95af0,sign-off,2.2,0,7.3,0,0,12932,26.8,"whole sign-off of jpp_slice-base on base_run18 (flow 5de0657): 29 passed, failed record only (release 1.3's figures in runs/signoff.csv, five new bench figures); frozen 8 of 8 against release 1.3's base floorplan; own checks 7 of 7 with the spare and frozen-design checks; negative runs 14 of 14"
+final_signoff_5,2026-12-27,dc95af0,sign-off,16.0,0,7.8,0,0,14382,25.5,"whole sign-off of jpp_slice-final on final_run10 with --record: SIGNOFF PASS, 29 passed; skew 69.3 ps; own checks 7 of 7"
+base_signoff_10,2026-12-27,dc95af0,sign-off,2.2,0,7.3,0,0,12932,26.8,"whole sign-off of jpp_slice-base on base_run18 with --record: SIGNOFF PASS, 29 passed; figures as base_signoff_9"

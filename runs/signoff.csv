@@ -1,42 +1,52 @@
 name,figure,value
 jpp_slice-base,bench_cycles,10210
 jpp_slice-base,bench_cycles_per_record,3
+jpp_slice-base,bench_gate_enable_reads,84
 jpp_slice-base,bench_idle_end_ns,9558.11
 jpp_slice-base,bench_idle_start_ns,7638.11
 jpp_slice-base,bench_latency_cycles,26
 jpp_slice-base,bench_load_end_ns,7630.14
 jpp_slice-base,bench_load_start_ns,1152.95
-jpp_slice-base,cell_area_um2,12453.9
+jpp_slice-base,bench_macro_edges_free,385038
+jpp_slice-base,bench_macro_edges_gated,135936
+jpp_slice-base,bench_range_error_loads,77
+jpp_slice-base,bench_range_error_reads,226
+jpp_slice-base,cell_area_um2,12932.3
 jpp_slice-base,core_area_um2,50999.7
 jpp_slice-base,die_area_um2,53011.5
 jpp_slice-base,excepted_endpoints,0
 jpp_slice-base,exceptions,3
-jpp_slice-base,hold_slack_ns,0.007104
+jpp_slice-base,hold_slack_ns,0.007349
 jpp_slice-base,period_ns,0.9375
-jpp_slice-base,power_mw,92.3145
-jpp_slice-base,setup_slack_ns,0.015249
-jpp_slice-base,synth_cells,71630
-jpp_slice-base,timed_endpoints,60772
-jpp_slice-base,wire_length_um,1.01624e+06
+jpp_slice-base,power_mw,93.3394
+jpp_slice-base,setup_slack_ns,0.002219
+jpp_slice-base,synth_cells,71205
+jpp_slice-base,timed_endpoints,60878
+jpp_slice-base,wire_length_um,1.02021e+06
 jpp_slice-final,bench_cycles,10210
 jpp_slice-final,bench_cycles_per_record,3
+jpp_slice-final,bench_gate_enable_reads,84
 jpp_slice-final,bench_idle_end_ns,9558.11
 jpp_slice-final,bench_idle_start_ns,7638.11
 jpp_slice-final,bench_latency_cycles,26
 jpp_slice-final,bench_load_end_ns,7630.14
 jpp_slice-final,bench_load_start_ns,1152.95
-jpp_slice-final,cell_area_um2,13851.8
+jpp_slice-final,bench_macro_edges_free,385038
+jpp_slice-final,bench_macro_edges_gated,135936
+jpp_slice-final,bench_range_error_loads,77
+jpp_slice-final,bench_range_error_reads,226
+jpp_slice-final,cell_area_um2,14382
 jpp_slice-final,core_area_um2,50999.7
 jpp_slice-final,die_area_um2,53011.5
 jpp_slice-final,excepted_endpoints,0
 jpp_slice-final,exceptions,3
-jpp_slice-final,hold_slack_ns,0.007823
+jpp_slice-final,hold_slack_ns,0.007765
 jpp_slice-final,period_ns,0.9375
-jpp_slice-final,power_mw,98.4869
-jpp_slice-final,setup_slack_ns,0.020935
-jpp_slice-final,synth_cells,80717
-jpp_slice-final,timed_endpoints,65086
-jpp_slice-final,wire_length_um,1.0933e+06
+jpp_slice-final,power_mw,99.454
+jpp_slice-final,setup_slack_ns,0.016009
+jpp_slice-final,synth_cells,84423
+jpp_slice-final,timed_endpoints,65192
+jpp_slice-final,wire_length_um,1.09001e+06
 jpp_slice_eco1-base,bench_cycles,10210
 jpp_slice_eco1-base,bench_cycles_per_record,3
 jpp_slice_eco1-base,bench_idle_end_ns,9558.11
