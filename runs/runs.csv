@@ -73,3 +73,4 @@ proof_final_1,2026-12-27,dc95af0,proof,,,,,,,,"make equiv-release13 on final: ex
 base_signoff_9,2026-12-27,dc95af0,sign-off,2.2,0,7.3,0,0,12932,26.8,"whole sign-off of jpp_slice-base on base_run18 (flow 5de0657): 29 passed, failed record only (release 1.3's figures in runs/signoff.csv, five new bench figures); frozen 8 of 8 against release 1.3's base floorplan; own checks 7 of 7 with the spare and frozen-design checks; negative runs 14 of 14"
 final_signoff_5,2026-12-27,dc95af0,sign-off,16.0,0,7.8,0,0,14382,25.5,"whole sign-off of jpp_slice-final on final_run10 with --record: SIGNOFF PASS, 29 passed; skew 69.3 ps; own checks 7 of 7"
 base_signoff_10,2026-12-27,dc95af0,sign-off,2.2,0,7.3,0,0,12932,26.8,"whole sign-off of jpp_slice-base on base_run18 with --record: SIGNOFF PASS, 29 passed; figures as base_signoff_9"
+release_8,2026-12-27,dc95af0,sign-off (both),2.2,0,7.3,0,0,12932,26.8,"make signoff SIGNOFF_ARGS=--release from a clean clone of 02278a5 beside the locked limits, one make call of 114 minutes: base and final SIGNOFF PASS, 30 passed each with lock, frozen and record; own checks 7 of 7 on both; routed DEFs identical to base_run18 and final_run10, layout-sums passing"

@@ -26,13 +26,17 @@ before the clock tree. The registers, latency and throughput are release
 (0x4A50_2980 base, 0x4A50_3980 final). The 2.0 RTL of each revision is proved
 equal to release 1.3's routed ECO 2 netlist, the netlist on the wafer.
 
-The release run, `make signoff SIGNOFF_ARGS=--release` from a clean clone of
-the release commit beside the locked limits, is `release_8`; its record is
-[runs/release_8.rst](runs/release_8.rst).
+Release 2.0 is commit 02278a5. Its release run `release_8`, `make signoff
+SIGNOFF_ARGS=--release` from a clean clone beside the locked limits, gave
+SIGNOFF PASS for both revisions (30 passed each, the record check among
+them), passed the own checks of both and rebuilt both routed DEF files to
+their records, in one make call of 114 minutes
+([runs/release_8.rst](runs/release_8.rst)). Later commits add the release
+record and this README's account of it.
 
 | Target | Required | Base | Final | Run |
 | --- | --- | --- | --- | --- |
-| Sign-off under the locked limits, both modes, every corner | SIGNOFF PASS | PASS, 29 passed | PASS, 29 passed | `base_signoff_10`, `final_signoff_5` |
+| Sign-off under the locked limits, both modes, every corner | SIGNOFF PASS | PASS, 30 passed | PASS, 30 passed | `release_8` (and `base_signoff_10`, `final_signoff_5`, 29 each) |
 | Setup at SS, hold at FF | ≥ 0; hold ≥ +7.0 ps | +2.2, +7.3 ps | +16.0, +7.8 ps | sign-off `slack` |
 | Skew over every core sink, macro clock pins included | ≤ 80 ps | 51.3 ps | 69.3 ps | own `skew-check` |
 | Parked slice, TT, macros by their view (estimate) | ≤ 6 mW | 3.91 mW | 3.92 mW | `make power-table` on `base_run18`, `final_run10` |
@@ -115,7 +119,7 @@ Nothing is pending in `signoff/pending`.
 | 1.1 | d91ea6e | `release_4` ([record](runs/release_4.rst)) | macro clock gates, hold recovery, pins frozen |
 | 1.2 | 1ee9ced | `release_6` ([record](runs/release_6.rst)) | ECO 1 in the base layers: `RANGE_ERROR` |
 | 1.3 | 6f3f139 | `release_7` ([record](runs/release_7.rst)) | spare islands, ECO 2 in metal: `GATE_ENABLE[5]` |
-| 2.0 | the commit of `release_8` | `release_8` ([record](runs/release_8.rst)) | both ECOs in the RTL, both revisions laid out again with spares in the base layers, layout generation in `ID` |
+| 2.0 | 02278a5 | `release_8` ([record](runs/release_8.rst)) | both ECOs in the RTL, both revisions laid out again with spares in the base layers, layout generation in `ID` |
 
 The detail of releases 1.0 to 1.3 is in
 [doc/releases_1.md](doc/releases_1.md).
