@@ -27,7 +27,13 @@ set_keep_registers
 read_rtl -top jpp_slice {*}$sources
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize -stages $out_dir/stages
+# Seed 0 unless SYNTH_SEED asks for another draw, to judge a difference
+# against the spread of synthesis
+if {[info exists ::env(SYNTH_SEED)]} {
+    synthesize -stages $out_dir/stages -seed $::env(SYNTH_SEED)
+} else {
+    synthesize -stages $out_dir/stages
+}
 
 write_netlist $out_dir/jpp_slice.v
 
