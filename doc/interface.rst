@@ -15,7 +15,9 @@ Clocks and cycles
 
 Every port except the AXI4-Lite port is timed by ``clk``, the core clock of
 1066.7 MHz (0.9375 ns). The AXI4-Lite port is timed by the control clock of
-533.3 MHz, which is ``clk`` passed in every other cycle. The control clock
+533.3 MHz, which is ``clk`` passed in every other cycle. Release 2.1 also
+serves a 1200 MHz grade (0.8333 ns, control clock 600 MHz), with the same
+cycle counts and the port delays that the specification gives for it. The control clock
 rises on the core edge that ends a core cycle in which ``ctrl_clk_en`` was
 high, so ``ctrl_clk_en`` must alternate 1, 0, 1, 0 on successive core cycles
 and is never held. All handshakes are of the valid/ready kind: a transfer
@@ -277,8 +279,8 @@ are not written.
    * - 0x000
      - ``ID``
      - [31:0], read only
-     - 0x4A50_2980 (base), 0x4A50_3980 (final)
-     - [31:16] 0x4A50, [15:13] layout generation (1), [12] revision (0 base,
+     - 0x4A50_4980 (base), 0x4A50_5980 (final)
+     - [31:16] 0x4A50, [15:13] layout generation (2), [12] revision (0 base,
        1 final), [11:10] register level (2), [9:0] ``ENTRIES``
    * - 0x004
      - ``RESIDENT_COUNT``
@@ -326,8 +328,9 @@ Identification and releases
 The register level in [11:10] counts the register changes: level 0 has
 neither ``RANGE_ERROR`` nor ``GATE_ENABLE`` bit 5, level 1 has
 ``RANGE_ERROR`` alone, and level 2 has both. The layout generation in
-[15:13] is 0 for every release 1.x layout and 1 for release 2.0. The table
-gives the values that have been built.
+[15:13] is 0 for every release 1.x layout, 1 for release 2.0 and 2 for
+release 2.1. The table gives the values that have been built or are being
+built.
 
 .. list-table::
    :header-rows: 1
@@ -353,6 +356,10 @@ gives the values that have been built.
      - 0x4A50_3980
      - level 2, with both ECOs written into the RTL and both revisions laid
        out again
+   * - 2.1
+     - 0x4A50_4980
+     - 0x4A50_5980
+     - level 2, the registers of 2.0 on a new layout that closes at 1200 MHz
 
 Releases 1.3 and 2.0 have the same registers, latency and throughput, so
 only the generation field tells them apart. Software must read it before it
@@ -360,6 +367,17 @@ applies any workaround for release 1.3's macro clock gating (bit 5 held at
 0, which costs about 52 mW for every parked slice), because a 2.0 die lacks
 the fault that the workaround is for. Release 1.x reads 0 in [15:13], so a
 driver written for 2.0 reads the older dies correctly.
+
+Every new layout takes a new generation, even where its registers do not
+change. A workaround is written for a fault of one layout, such as a timing
+miss or a wrong metal connection, and it must not be applied to another
+layout that does not have the fault. Release 2.1 has a new clock tree, new
+gates and hold buffers and moved pipeline stages, and 2.0 and 2.1 dies can
+both be fitted to a 1066.7 MHz chip, so a driver that keyed a workaround on
+generation 1 alone would otherwise apply it to every 2.1 die as well.
+
+The speed grade is not visible in ``ID``. A 2.1 die is sorted by speed at
+chip test, and its ``ID`` reads the same at 1200 MHz and at 1066.7 MHz.
 
 The error bits live in the core clock domain. A write of ``STATUS`` with a 1
 in bit 8 or 9 clears that bit in exactly one core cycle, the first core cycle

@@ -1,7 +1,7 @@
 # Release 1.3, the design on the wafer, rebuilt from its own commit in a folder
 # of its own. Release 2.0 reads two things from it: the base floorplan (outline,
 # pins, macros and grid), which the base level is held to, and the routed ECO 2
-# netlists, which the 2.0 RTL is proved equal to. The rebuild needs a clone
+# netlists, which the RTL is proved equal to. The rebuild needs a clone
 # with history; it fails with a plain message where the commit is absent.
 
 RELEASE13_COMMIT := 6f3f139dda00b11492cbe5f93eee79e132fdbde2
@@ -65,19 +65,20 @@ release13-sums:
 
 .PHONY: release13-tree release13-floorplan release13-revision release13-layouts release13-sums
 
-# The 2.0 RTL of one revision proved equal to release 1.3's routed ECO 2
+# The RTL of one revision proved equal to release 1.3's routed ECO 2
 # netlist of that revision, the netlist that went to the wafer. Before the
 # proof: the sums of that netlist and its DEF against the record, a copy of
 # the netlist in which the spare flop that holds GATE_ENABLE[5] has the name
-# of the 2.0 netlist's register for that bit, and a copy of the RTL in which
-# the layout generation (ID[15:13]) is release 1.3's, 0, the one difference
-# that release 2.0 makes on purpose. The proof stops before its search when
-# a register on either side is unpaired (PAIRING_REPORT), and passes only on
-# the checker's exit 0: a difference and no answer fail alike.
+# of the synthesized netlist's register for that bit, and a copy of the RTL in
+# which the layout generation (ID[15:13]) is release 1.3's, 0, the one
+# difference that releases 2.0 and 2.1 make on purpose. The proof stops
+# before its search when a register on either side is unpaired
+# (PAIRING_REPORT), and passes only on the checker's exit 0: a difference
+# and no answer fail alike.
 RELEASE13_PROOF := $(EQUIV_DIR)/release13
 RELEASE13_ECO2 := $(RELEASE13_TREE)/build/eco2/$(REVISION)/layout
 RELEASE13_REGISTER_MAP := u_control_regs.macro_gate_enable=u_control_regs.gate_enable[5]
-GENERATION_2_0 := localparam logic [2:0] LAYOUT_GENERATION = 3'd1;
+GENERATION_RTL := localparam logic [2:0] LAYOUT_GENERATION = 3'd2;
 GENERATION_1_X := localparam logic [2:0] LAYOUT_GENERATION = 3'd0;
 
 equiv-release13: $(SYNTH_NETLIST)
@@ -91,13 +92,13 @@ equiv-release13: $(SYNTH_NETLIST)
 	rm -rf $(RELEASE13_PROOF)/proof && mkdir -p $(RELEASE13_PROOF)/proof/src
 	cp --parents $(RTL_FILES) $(RELEASE13_PROOF)/proof/src
 	cp $(RELEASE13_PROOF)/12_eco2_named.v $(RELEASE13_PROOF)/proof/src/
-	@test $$(grep -cxF "  $(GENERATION_2_0)" rtl/jpp_pkg.sv) -eq 1 || { echo "release 1.3 proof: rtl/jpp_pkg.sv holds no single line '$(GENERATION_2_0)'"; exit 1; }
-	sed -i "s/^  $(subst [,\[,$(subst ],\],$(GENERATION_2_0)))$$/  $(GENERATION_1_X)/" $(RELEASE13_PROOF)/proof/src/rtl/jpp_pkg.sv
+	@test $$(grep -cxF "  $(GENERATION_RTL)" rtl/jpp_pkg.sv) -eq 1 || { echo "release 1.3 proof: rtl/jpp_pkg.sv holds no single line '$(GENERATION_RTL)'"; exit 1; }
+	sed -i "s/^  $(subst [,\[,$(subst ],\],$(GENERATION_RTL)))$$/  $(GENERATION_1_X)/" $(RELEASE13_PROOF)/proof/src/rtl/jpp_pkg.sv
 	@test "$$(diff rtl/jpp_pkg.sv $(RELEASE13_PROOF)/proof/src/rtl/jpp_pkg.sv | grep -c '^[<>]')" -eq 2 \
 	  && grep -qxF "  $(GENERATION_1_X)" $(RELEASE13_PROOF)/proof/src/rtl/jpp_pkg.sv \
 	  || { echo "release 1.3 proof: the copy of rtl/jpp_pkg.sv does not differ in the generation line alone"; exit 1; }
 	PAIRING_REPORT=$(abspath $(RELEASE13_PROOF))/pairs.txt $(call prove,$(RELEASE13_PROOF)/proof,12_eco2_named.v,$(SYNTH_DIR)/stages)
-	@echo "release 1.3 proof of $(REVISION): exit 0, the 2.0 RTL with generation 0 equals release 1.3's 12_eco2 netlist"
+	@echo "release 1.3 proof of $(REVISION): exit 0, the RTL with generation 0 equals release 1.3's 12_eco2 netlist"
 
 # The pairing fails on the netlist as routed, where the spare flop keeps its
 # spare name and GATE_ENABLE[5] of the RTL has no partner.

@@ -51,9 +51,9 @@ package jpp_pkg;
   localparam int GATE_COUNT = 6;
 
   // identification word: ID[15:13] the layout generation (0 for every
-  // release 1.x layout, 1 from release 2.0), ID[12] the revision, ID[11:10]
-  // the register level
-  localparam logic [2:0] LAYOUT_GENERATION = 3'd1;
+  // release 1.x layout, 1 for release 2.0, 2 for release 2.1), ID[12] the
+  // revision, ID[11:10] the register level
+  localparam logic [2:0] LAYOUT_GENERATION = 3'd2;
   localparam logic [1:0] REGISTER_LEVEL = 2'd2;
 
   // request handshake to first pred_valid, in core cycles
