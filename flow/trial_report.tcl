@@ -17,32 +17,48 @@ if {$stage eq "8_route"} {
 }
 report_stage "trial $stage"
 
-# endpoints: register data pins, macro inputs and outputs
-set endpoints [all_registers -data_pins]
+# endpoints: register data pins, macro inputs, outputs, and the enable and
+# test enable of every clock gate
+set endpoints {}
+foreach pin [all_registers -data_pins] {
+  lappend endpoints [list $pin register]
+}
 foreach inst [macro_instances] {
   foreach pin [get_pins [string map {\\ {}} [$inst getName]]/*] {
     if {[get_property $pin direction] eq "input" && [get_property $pin name] ne "clk"} {
-      lappend endpoints $pin
+      lappend endpoints [list $pin macro]
     }
   }
 }
-lappend endpoints {*}[all_outputs]
+foreach port [all_outputs] {
+  lappend endpoints [list $port output]
+}
+set gates [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
+foreach gate $gates {
+  foreach name {ENA SE} {
+    lappend endpoints [list [get_pins [get_full_name $gate]/$name] gate]
+  }
+}
+puts "trial: [llength $gates] clock gates, [llength $endpoints] endpoints"
 
 set out [open $::env(TRIAL_SLACKS) w]
-puts $out "# endpoint setup_ps"
-foreach pin $endpoints {
+puts $out "# endpoint kind setup_ps"
+foreach entry $endpoints {
+  lassign $entry pin kind
   set slack [get_property $pin slack_max]
   if {$slack eq "INF" || $slack eq ""} {
-    continue
+    puts $out [format "%s %s untimed" [get_full_name $pin] $kind]
+  } else {
+    puts $out [format "%s %s %.1f" [get_full_name $pin] $kind $slack]
   }
-  puts $out [format "%s %.1f" [get_full_name $pin] $slack]
 }
 close $out
 
 # worst path of each group, the group being the endpoint's name without its
 # bit index, cell suffix and pin
 set worst {}
-foreach pin $endpoints {
+foreach entry $endpoints {
+  set pin [lindex $entry 0]
   set slack [get_property $pin slack_max]
   if {$slack eq "INF" || $slack eq "" || $slack >= 0} {
     continue
