@@ -20,6 +20,18 @@ ifeq ($(RTL_FILES),)
 $(error no RTL files in $(DESIGN_FILE))
 endif
 
+# speed grade of the constraints that synthesis, the layout and the own checks
+# read (constraints/jpp_slice.func_timing.sdc holds each grade's figures), and
+# its core period in ns for the simulations that give activity
+GRADE ?= 1066.7
+export JPP_GRADE := $(GRADE)
+GRADE_PERIOD_NS := $(shell awk -v grade=$(GRADE) '$$1 == grade && NF == 6 {gsub(/[{}]/, ""); print $$2 / 1000}' \
+	constraints/jpp_slice.func_timing.sdc)
+ifeq ($(GRADE_PERIOD_NS),)
+$(error no speed grade $(GRADE) in constraints/jpp_slice.func_timing.sdc)
+endif
+GRADE_LIMITS := signoff/jpp_slice$(if $(filter 1200,$(GRADE)),_g1200).limits.toml
+
 SDC_FLOW := constraints/jpp_slice.flow.sdc
 SDC_OWN := $(wildcard constraints/*.sdc)
 SDC_FILES := $(SDC_OWN) /opt/signoff/sdc.tcl
@@ -58,7 +70,7 @@ include flow/trial.mk
 # $(call refresh_stamp,STAMP,FILES,VERSION_COMMAND)
 define refresh_stamp
 @mkdir -p $(dir $(1))
-@{ sha256sum $(2) && $(3); } > $(1).new
+@{ sha256sum $(2) && $(3) && echo "speed grade $(GRADE)"; } > $(1).new
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
@@ -82,16 +94,42 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 
 synth: $(SYNTH_NETLIST)
 
-# constraints on the synthesized netlist, each mode alone
+# Draws of synthesis: the same sources and constraints with seeds 0 to
+# SYNTH_DRAWS - 1, to judge a size or slack difference against the spread of
+# synthesis. DRAW_SOURCES names another tree that holds the same RTL files.
+SYNTH_DRAWS ?= 5
+DRAW_SOURCES ?= .
+DRAW_DIR ?= $(BUILD)/synth_draws
+DRAW_SEED ?= 0
+
+synth-draws:
+	rm -rf $(DRAW_DIR) && mkdir -p $(DRAW_DIR)/src
+	cd $(DRAW_SOURCES) && cp --parents $(RTL_FILES) $(abspath $(DRAW_DIR))/src
+	cp --parents $(SDC_OWN) $(DRAW_DIR)/src
+	for seed in $$(seq 0 $$(($(SYNTH_DRAWS) - 1))); do $(MAKE) --no-print-directory synth-draw DRAW_SEED=$$seed || exit 1; done
+	@for seed in $$(seq 0 $$(($(SYNTH_DRAWS) - 1))); do \
+	  echo "seed $$seed: $$(head -1 $(DRAW_DIR)/seed_$$seed/cell_counts.rpt | tr -s ' '), $$(head -1 $(DRAW_DIR)/seed_$$seed/timing_summary.rpt)"; \
+	done | tee $(DRAW_DIR)/draws.txt
+
+synth-draw: export SYNTH_SEED = $(DRAW_SEED)
+synth-draw:
+	mkdir -p $(DRAW_DIR)/seed_$(DRAW_SEED)
+	$(call synthesize,$(DRAW_DIR)/seed_$(DRAW_SEED),$(DRAW_DIR)/src/$(SDC_FLOW),$(addprefix $(DRAW_DIR)/src/,$(RTL_FILES)))
+
+.PHONY: synth-draws synth-draw
+
+# constraints on the synthesized netlist, each mode alone at each grade
 # Warning 1212 is the kit's Liberty, and 1521 the gates' test enables that the shift
 # constraints hold low against the propagated scan_en.
-SDC_CHECKS := $(foreach mode,func shift flow,$(SYNTH_DIR)/sdc_check_$(mode).log)
+SDC_GRADES := 1066.7 1200
+SDC_CHECKS := $(foreach mode,func shift flow,$(foreach grade,$(SDC_GRADES),$(SYNTH_DIR)/sdc_check_$(mode)@$(grade).log))
 
 $(SYNTH_DIR)/sdc.sha256: $(SYNTH_NETLIST) FORCE
 	$(call refresh_stamp,$@,$(SYNTH_NETLIST) $(SDC_FILES) constraints/check.tcl,sta -version)
 
 $(SYNTH_DIR)/sdc_check_%.log: $(SYNTH_DIR)/sdc.sha256
-	NETLIST=$(SYNTH_NETLIST) SDC=constraints/jpp_slice.$*.sdc sta -no_init -exit constraints/check.tcl \
+	JPP_GRADE=$(word 2,$(subst @, ,$*)) NETLIST=$(SYNTH_NETLIST) SDC=constraints/jpp_slice.$(word 1,$(subst @, ,$*)).sdc \
+		sta -no_init -exit constraints/check.tcl \
 		> $@.new 2>&1 || { grep -v '^Warning 1212' $@.new | tail -30; exit 1; }
 	if grep -E '^(Error|Warning)' $@.new | grep -vE '^Warning (1212|1521):'; then exit 1; fi
 	mv $@.new $@
@@ -147,9 +185,11 @@ ci:
 	$(MAKE) unit
 	signoff run signoff/jpp_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function-base
 	signoff run signoff/jpp_slice.toml -D revision=final --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function-final
+	signoff run signoff/jpp_slice_g1200.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function-base-g1200
+	signoff run signoff/jpp_slice_g1200.toml -D revision=final --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function-final-g1200
 	$(MAKE) sdc-check layout-place layout-check equiv-placed
 	signoff run signoff/jpp_slice.toml --early $(LAYOUT_BUILD)/6_place.def -j $(SIGNOFF_JOBS) --out $(CI_DIR)/early-base
-	@echo "ci: 7 passed, 0 failed"
+	@echo "ci: 9 passed, 0 failed"
 
 .PHONY: ci
 

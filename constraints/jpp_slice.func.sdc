@@ -7,4 +7,4 @@ set_case_analysis 0 [get_ports scan_en]
 source [file join [file dirname [info script]] jpp_slice.func_timing.sdc]
 
 # scan enable
-set_port_budget $core_outside 375 scan_en
+set_port_budget $core_outside $request_delay scan_en

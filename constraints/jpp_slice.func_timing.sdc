@@ -2,8 +2,24 @@
 
 set_units -time ps -capacitance fF
 
+# speed grades
+# The grade comes from JPP_GRADE, which the sign-off configurations set for each level and
+# the make files for the flow. Each port delay is the same share of its clock's period at
+# both grades: 44.8% for refill, 40% for requests, resets and scan, 50.13% for the
+# predicted record and for AXI (of the control period).
+#            core period  refill  request  record  AXI
+set grades {
+    1066.7   {937.5       420     375      470     940}
+    1200     {833.3       373.4   333.4    417.8   835.6}
+}
+if {![info exists ::env(JPP_GRADE)] || ![dict exists $grades $::env(JPP_GRADE)]} {
+    error "JPP_GRADE must be one of [dict keys $grades]"
+}
+lassign [dict get $grades $::env(JPP_GRADE)] core_period refill_delay request_delay \
+    record_delay axi_delay
+
 # core clock
-create_clock -name core_clk -period 937.5 [get_ports clk]
+create_clock -name core_clk -period $core_period [get_ports clk]
 
 # control clock
 # ctrl_clk is the core clock passed by the control clock gate, whose enable ctrl_clk_en
@@ -52,20 +68,20 @@ proc set_port_budget {outside delay patterns} {
 }
 
 # clock enable and resets
-set_port_budget $core_outside 375 {rst_n ctrl_clk_en}
-set_port_budget $ctrl_outside 375 ctrl_rst_n
+set_port_budget $core_outside $request_delay {rst_n ctrl_clk_en}
+set_port_budget $ctrl_outside $request_delay ctrl_rst_n
 
 # refill
-set_port_budget $core_outside 420 refill_*
+set_port_budget $core_outside $refill_delay refill_*
 
 # predict request
-set_port_budget $core_outside 375 req_*
+set_port_budget $core_outside $request_delay req_*
 
 # predicted record
-set_port_budget $core_outside 470 pred_*
+set_port_budget $core_outside $record_delay pred_*
 
 # AXI4-Lite
-set_port_budget $ctrl_outside 940 axi_*
+set_port_budget $ctrl_outside $axi_delay axi_*
 
 # scan chains
-set_port_budget $core_outside 375 {scan_in scan_out}
+set_port_budget $core_outside $request_delay {scan_in scan_out}

@@ -78,6 +78,11 @@ sign-off installation for ``at_mean_arrival``, which places the port budgets
 on the register whose clock arrives nearest the mean. A top that reads these
 files needs that file. A top without it reads the standalone files below.
 
+The functional constraints serve both speed grades and read the grade from
+the environment variable ``JPP_GRADE``, 1066.7 or 1200, which must be set
+before they are read. The shift constraints are the same at both grades.
+The standalone files are written at the grade of the build that made them.
+
 Standalone constraints
 ----------------------
 

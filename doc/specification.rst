@@ -285,6 +285,39 @@ The core clock ``core_clk`` on port ``clk`` has a period of 0.9375 ns. It is
 the LPDDR5X controller's DFI clock (8533 MT/s divided by 8), so the refill
 port crosses no asynchronous boundary.
 
+Release 2.1 adds a 1200 MHz grade for LPDDR5X-9600 (9600 MT/s divided by 8).
+One layout serves both grades, and a die is sorted by speed at chip test.
+Each port delay takes the same share of its clock's period at both grades,
+and the scan clock, uncertainty, derates and corners are the same. The
+constraints take the grade from the variable ``JPP_GRADE`` (1066.7 or 1200),
+which the sign-off configurations set for each level and make sets from
+``GRADE`` for synthesis and the layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1066.7 MHz grade
+     - 1200 MHz grade
+   * - ``core_clk``, ``ctrl_clk`` periods
+     - 0.9375 ns, 1.875 ns
+     - 0.8333 ns, 1.6667 ns
+   * - refill input delay (44.8%)
+     - 420 ps
+     - 373.4 ps
+   * - request, reset and scan delays (40%)
+     - 375 ps
+     - 333.4 ps
+   * - predicted record output delay (50.13%)
+     - 470 ps
+     - 417.8 ps
+   * - AXI4-Lite delays (50.13% of the control period)
+     - 940 ps
+     - 835.6 ps
+   * - macro power for the IR drop
+     - 2.0 mW
+     - 2.25 mW
+
 The control clock ``ctrl_clk`` is the core clock passed by one integrated
 clock gate (``jpp_ctrl_clock``) whose enable is the input ``ctrl_clk_en``.
 The accelerator's clock generator gates its own 533.3 MHz control clock with

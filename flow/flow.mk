@@ -57,8 +57,8 @@ $(LAYOUT_BUILD)/islands.tcl: $(LAYOUT_BUILD)/5_scan_stitch.def scripts/spare_isl
 $(LAYOUT_BUILD)/5_spare.def: $(LAYOUT_BUILD)/5_spare.odb
 
 # Workload activity for the drop analysis, from the testbench's workload run on
-# the routed netlist at the design's period
-WORKLOAD_PERIOD_NS := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(DESIGN_FILE))
+# the routed netlist at the grade's period
+WORKLOAD_PERIOD_NS := $(GRADE_PERIOD_NS)
 WORKLOAD_FILES := $(LAYOUT_BUILD)/8_route.v $(LAYOUT_ACTIVITY_DIR)/cells.v \
 	tb/models/fakeram7_64x256.sv scripts/activity_dump.sv tb/jpp_slice_tb.sv
 

@@ -22,7 +22,7 @@ HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_RTL := rtl/jpp_slice.sv
-HANDOFF_PERIOD_NS := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(DESIGN_FILE))
+HANDOFF_PERIOD_NS := $(GRADE_PERIOD_NS)
 
 # slow corner cells for the netlist, the macro's view last
 HANDOFF_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM

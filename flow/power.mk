@@ -5,8 +5,8 @@ POWER_TABLE_DIR ?= $(CHECKS_DIR)/power_table
 POWER_TABLE_SCOPE ?= $(POWER_SCOPE)
 POWER_TABLE_CORNERS := SS TT FF
 POWER_TABLE_TEST ?= workload
-POWER_TABLE_LIMITS := signoff/jpp_slice.limits.toml
-POWER_PERIOD_NS := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(DESIGN_FILE))
+POWER_TABLE_LIMITS := $(GRADE_LIMITS)
+POWER_PERIOD_NS := $(GRADE_PERIOD_NS)
 
 # The extraction runs before the workload, so that the dump exists only while the
 # corners read it. Each corner is an analysis session of its own, because the kit's
@@ -15,7 +15,7 @@ power-table: SHELL := /bin/bash
 power-table: cell-models
 	@mkdir -p $(POWER_TABLE_DIR)
 	@$(call need_files,power-table,$(CHECK_NETLIST) $(CHECK_DB) $(CHECK_BENCH) constraints/jpp_slice.func.sdc $(POWER_TABLE_LIMITS))
-	@test -n "$(POWER_PERIOD_NS)" || $(call fail_check,power-table,no clock period in $(DESIGN_FILE))
+	@test -n "$(POWER_PERIOD_NS)" || $(call fail_check,power-table,no core period for grade $(GRADE))
 	{ $(SIM_VERSION); $(ANALYSIS_VERSION); } > $(POWER_TABLE_DIR)/version.txt
 	rm -rf $(POWER_TABLE_DIR)/workload.vcd $(POWER_TABLE_DIR)/power_table.* $(addprefix $(POWER_TABLE_DIR)/,$(POWER_TABLE_CORNERS))
 	$(call extract_parasitics,power-table,$(POWER_TABLE_DIR))

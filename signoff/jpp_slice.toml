@@ -1,5 +1,5 @@
-# Shelf-JPP predictor slice, one flat level, both revisions
-include = ["signoff/jpp_slice.limits.toml", "signoff/$revision.toml"]
+# Shelf-JPP predictor slice at the 1066.7 MHz grade, one flat level, both revisions
+include = ["signoff/jpp_slice.limits.toml", "signoff/jpp_slice.common.toml", "signoff/$revision.toml"]
 name = "jpp_slice-$revision"
 design = "designs/jpp_slice-$revision.json"
 patience = 2
@@ -10,41 +10,18 @@ synth_dir = "build/$revision/synth"
 layout = "build/$revision/layout"
 stage = "9_final"
 
-[files]
-synth = "$synth_dir/jpp_slice.v"
-def = "$layout/$stage.def"
-gds = "$layout/jpp_slice.gds"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/jpp_slice.func.sdc"]
+vars = { JPP_GRADE = "1066.7" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/jpp_slice.shift.sdc"]
-
-[[macro]]
-name = "fakeram7_64x256"
-model = ["tb/models/fakeram7_64x256.sv"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched into chains after global placement"
-
-[[allow]]
-what = "constant_output"
-names = ["axi_bresp", "axi_rresp"]
-reason = "every AXI4-Lite access gets the OKAY response"
+vars = { JPP_GRADE = "1066.7" }
 
 [power]
 mode = "func"
 workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
-
-[[allow]]
-what = "unread_input"
-names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_wstrb[2]", "axi_wstrb[3]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
-reason = "the registers are 32-bit words at word addresses, so address bits 1:0 select nothing, and no register holds a writable bit above bit 9, so byte lanes 2 and 3 and data bits 31:10 are ignored as the interface document states"
