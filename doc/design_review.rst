@@ -8,9 +8,9 @@ second review of the plan followed later with three more cases. The plans
 of release 1.1 (macro clock gating and hold recovery) and release 1.2 (ECO 1,
 the range error register) were reviewed as well, the latter together with
 the released interface document. The changes of release 1.3 (spare cells
-and ECO 2) and release 2.0 (the ECOs in the RTL and a respin) have sections
-of their own at the end. The plan was fixed as
-below, and each fix has a test or run that covers it. Test names are the
+and ECO 2), release 2.0 (the ECOs in the RTL and a respin) and release 2.1
+(the 1200 MHz grade) have sections of their own at the end. The plan was
+fixed as below, and each fix has a test or run that covers it. Test names are the
 testbench runs (``+test=NAME``) unless said otherwise. For release 1.2 they
 are runs of the patched testbench, which sign-off's gate-level simulation
 of ``jpp_slice_eco1-<revision>`` runs on the ECO'd netlist.
@@ -517,3 +517,111 @@ revisions out again. Its faults and their fixes:
      - minor
      - The free-clock workload is now in sign-off's bench.
      - sign-off's ``mutants`` on base
+
+Release 2.1
+-----------
+
+The plan of release 2.1 closes one layout of each revision at 1200 MHz and
+signs the same layout off at 1066.7 MHz as well, in release 2.0's outline,
+pins, macro placement and grid. Its faults and their fixes are below. Only
+R26 is covered by a run of the preparatory step. The others name the runs of
+release 2.1 that will cover them, and the trial's new report gives their
+starting figures (run record "Trial of the 1200 MHz grade").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R24
+     - Sign-off holds every register on a port path within 5% of the
+       period of the mean clock arrival, 46.9 ps at 1066.7 MHz and 41.7 ps
+       at 1200 MHz. Release 2.0's final layout has a port skew of 42.7 ps,
+       and the plan's only tree figure (71 ps over every sink) would allow
+       port registers 71 ps apart.
+     - serious
+     - The tree of 2.1 keeps port registers within 41 ps of the mean at
+       SS, TT and FF, and puts no useful skew on a port register.
+     - sign-off's ``clocks`` of both 1200 MHz levels; the port skew by
+       corner in the release 2.1 record
+   * - R25
+     - The trial counted no clock gate pin, and the refill gate's budget
+       was wrong. That path loses (937.5 - 833.3) - (420 - 373.4) = 57.6 ps
+       on the same layout, not 44, so release 2.0's +2.2 ps becomes about
+       -55 ps. ``GATE_ENABLE[5]`` reaches the 18 macro gates' test enables
+       from a control edge to the next core edge, and the control gate's
+       enable loses 62.5 ps.
+     - serious
+     - The trial is reported again with the enable and test enable of all
+       24 gates and with sign-off's timing group at the 1200 MHz limits.
+       The arithmetic is corrected, and each gate enable path is a closure
+       item of 2.1.
+     - ``make trial-report`` and ``make trial-timing`` on the trial layout,
+       ``make gate-paths`` at both grades; sign-off's ``slack`` (gating)
+       of all four levels in release 2.1
+   * - R26
+     - A locked bench would have frozen an ``ID`` that cannot tell a 2.1
+       die from a 2.0 die. Both can sit in a 1066.7 MHz chip, so a driver
+       that keyed the macro gating workaround on generation 1 would apply
+       it to every 2.1 die as well (16 x 52 = 832 mW a chip against 96 mW
+       of parked budget).
+     - serious
+     - ``ID[15:13]`` is 2 for release 2.1 (0x4A50_4980 base, 0x4A50_5980
+       final) in the RTL and the bench, before the bench is locked. The
+       proof against release 1.3 sets the field to 0 in its copy of the
+       RTL.
+     - ``axi`` and ``range_error`` runs on both revisions at both grades;
+       ``make equiv-release13`` on both revisions
+   * - R27
+     - The parked power target had been scaled with the clock to 6.75 mW,
+       although 68% of release 2.0's parked 3.91 mW (macro and cell
+       leakage, 2.66 mW) does not depend on the clock. A parked slice at
+       1200 MHz is about 1.24 x 1.125 + 2.66 = 4.06 mW.
+     - serious
+     - Parked power stays at most 6 mW at both grades. Only the full-load
+       targets scale with the clock.
+     - the power table of each 2.1 layout at both periods
+   * - R27a
+     - The plan expected +100 ps at 1066.7 MHz on the 1200 MHz layout.
+       Register paths gain 104.2 ps, but port paths gain only 52.0 ps
+       (``pred_*``), 57.6 ps (refill) and 62.5 ps (requests).
+     - minor
+     - The expectation is about +50 ps.
+     - sign-off's ``slack`` of both 1066.7 MHz levels in release 2.1
+   * - R27b
+     - Pruning pads after routing does not lower a hold buffer figure read
+       from the stage logs.
+     - minor
+     - Hold buffers are counted on the signed-off netlist.
+     - ``hold-classes`` on the 2.1 layouts
+   * - R27c
+     - The 71 ps skew bound alone does not close the trial's paths. With
+       the 5% derate the worst stage pairs need a derated launch-to-capture
+       skew of about 25 ps (``u_cube.full``, ``u_square.full``) and 39 ps
+       (``u_v2.full``).
+     - minor
+     - The plan of the tree gives that budget for the stage pairs of the
+       step unit and the Taylor lane.
+     - the insertion delay and skew of the worst 100 setup paths in the
+       release 2.1 record
+   * - R27d
+     - The wildcard row ``*`` of a locked bench pending list was read as
+       the key of an own script rather than as every item of the bench.
+     - minor
+     - Not adopted. The row keeps the form used when the bench was locked
+       for release 1.1, and no item may rest on it at a release, whose
+       bars allow nothing open.
+     - the release run's bars
+   * - R27e
+     - The 2.25 mW macro figure for the IR drop was taken as double
+       counting, since the macro view's own power follows the workload's
+       period.
+     - minor
+     - Not adopted. It is kept as a stricter bar than the specification's
+       2.0 mW at 1066.7 MHz, scaled with the clock. Release 2.0's drop is
+       0.24%.
+     - sign-off's ``ir`` of both 1200 MHz levels

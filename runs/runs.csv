@@ -74,3 +74,6 @@ base_signoff_9,2026-12-27,dc95af0,sign-off,2.2,0,7.3,0,0,12932,26.8,"whole sign-
 final_signoff_5,2026-12-27,dc95af0,sign-off,16.0,0,7.8,0,0,14382,25.5,"whole sign-off of jpp_slice-final on final_run10 with --record: SIGNOFF PASS, 29 passed; skew 69.3 ps; own checks 7 of 7"
 base_signoff_10,2026-12-27,dc95af0,sign-off,2.2,0,7.3,0,0,12932,26.8,"whole sign-off of jpp_slice-base on base_run18 with --record: SIGNOFF PASS, 29 passed; figures as base_signoff_9"
 release_8,2026-12-27,dc95af0,sign-off (both),2.2,0,7.3,0,0,12932,26.8,"make signoff SIGNOFF_ARGS=--release from a clean clone of 02278a5 beside the locked limits, one make call of 114 minutes: base and final SIGNOFF PASS, 30 passed each with lock, frozen and record; own checks 7 of 7 on both; routed DEFs identical to base_run18 and final_run10, layout-sums passing"
+trial_timing_1,2026-12-27,418efaf,route (sign-off timing),-31.8,-6764,7.2,,,,,"sign-off's timing group at the 1200 MHz limits on the routed layout of trial_1200_1: 510 of 29,985 endpoints miss at SS, refill gate enable -25.2 ps, port registers within 24.3 ps of the mean, 2 slew misses at SS (runs/trial_1200.rst)"
+trial_1200_2,2026-12-27,418efaf,route,-16.4,,6.8,,,,42.7,"1200 MHz trial rebuilt from main (graded constraints, generation 2): 165 endpoints below 0 and none below -50 ps routed on the flow's extraction; 4,090 hold buffers; finish not run, SLVT 42.7% (runs/trial_1200.rst)"
+trial_timing_2,2026-12-27,418efaf,route (sign-off timing),-10.5,-67.1,7.1,,,,,"sign-off's timing group at the 1200 MHz limits on trial_1200_2: 18 endpoints miss at SS in four groups, port registers 47.3 ps from the mean at SS (6 over 41.7), slew clean, refill gate enable +22.1 ps (runs/trial_1200.rst)"

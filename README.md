@@ -16,6 +16,36 @@ The routed base layout of release 2.0 (run `base_run18`): the 18 macros in
 six columns of three, the standard cells in green and the 64 spare islands
 in yellow. More pictures of both revisions are in [runs/images/](runs/images/).
 
+## Main after release 2.0
+
+Release 2.0 (commit 02278a5) stays the signed-off design. Main carries the
+first step of release 2.1, which closes one layout of each revision at
+1200 MHz and signs it off at both grades. `ID[15:13]` is now 2, the layout
+generation of release 2.1 (0x4A50_4980 base, 0x4A50_5980 final), in the RTL
+and in the bench. A `make signoff` on main therefore builds layouts that are
+not release 2.0's, and its check of the routed DEF files against
+[runs/layout_sums.txt](runs/layout_sums.txt), which holds release 2.0's
+sums, fails until release 2.1 records its own. Release 2.0 is rebuilt from
+its commit.
+
+The sign-off levels `jpp_slice_g1200-base` and `jpp_slice_g1200-final` read
+the locked 1200 MHz limits on the same layouts and design files as
+`jpp_slice-<revision>`. One set of constraints serves both grades and takes
+the grade from `JPP_GRADE`, which the levels set for each mode and make sets
+from `GRADE` (1066.7 unless given). Sign-off's lock, design and bench checks
+pass at all four levels, coverage and mutants on both revisions equal
+release 2.0's, and the proof against release 1.3 passes on both revisions
+([runs/generation_2.rst](runs/generation_2.rst)). No layout has been built
+for the 1200 MHz levels yet, so their layout, timing and power checks are
+not run. The 1200 MHz trial of release 2.0's base RTL is reported again with
+every clock gate pin among its endpoints, with sign-off's timing group at the
+1200 MHz limits on its routed layout (`trial_timing_1`: setup -31.8 ps at SS
+on 510 endpoints, hold +7.2 ps, port skew 24.3 ps), with the three clock
+gate enable paths at both grades, and with the cause of the final
+revision's size. Rebuilt from main (`trial_1200_2`, `trial_timing_2`) it
+misses setup by 10.5 ps on 18 endpoints and the port window by 5.6 ps at
+SS, with SLVT at 42.7% ([runs/trial_1200.rst](runs/trial_1200.rst)).
+
 ## Release 2.0
 
 Release 2.0 writes the two ECOs of releases 1.2 and 1.3 (`RANGE_ERROR` and
@@ -87,9 +117,13 @@ Open:
 
 - The final revision starts at 57.2% with the spares' sites (56.40%
   without), over the 54 to 56% aimed at. Synthesis of the 2.0 final RTL
-  gave 84,441 cells (12,965 um2 after the scan swap) against release 1.1's
-  80,735 (12,613 um2), mostly more buffers, inverters and LVT cells, and
-  the outline is frozen. No attempt was made to lower it.
+  gave 84,441 cells against 81,059 for release 1.3's patched copy (both
+  with the macros). The extra cells are in the Taylor lane's and the step
+  unit's arithmetic, which the RTL change did not touch, and the cause is
+  the spread of synthesis: five draws of each RTL give 80,172 to 84,682
+  (main) and 79,446 to 82,763 (release 1.3), and the flow's draw of main is
+  the largest ([runs/trial_1200.rst](runs/trial_1200.rst), section "Size
+  of the final revision"). The fix belongs to release 2.1.
 - Channel X of base overflows 348 gcells at the first global route (395 in
   release 1.1). The cause is found: synthesis chains each bit's read mux
   out of the rows' order, so the cell of rows 2 and 5 is pulled down the
@@ -106,8 +140,18 @@ Open:
 - Two mutants survive sign-off's bench, the store clock gate's enable stuck
   at 1 and the store gate fed the inverted clock. Neither changes an output,
   and the gating bench of `make unit` catches both.
-- The 1200 MHz trial misses by up to 40.5 ps on the routed layout, and its
-  SLVT share is over the limit ([runs/trial_1200.rst](runs/trial_1200.rst)).
+- The 1200 MHz trial `trial_1200_1` misses by up to 40.5 ps on the routed
+  layout by the flow's extraction and by 31.8 ps by sign-off's (510
+  endpoints, the refill gate's enable among them at -25.2 ps), with two
+  slew misses. Its rebuild from main, `trial_1200_2`, misses by 10.5 ps on
+  18 endpoints and holds port registers only within 47.3 ps of the mean at
+  SS (limit 41.7). Both are over the SLVT limit (37.7% and 42.7%)
+  ([runs/trial_1200.rst](runs/trial_1200.rst)). On release 2.0's base
+  layout the refill gate path would miss by 55.4 ps at 1200 MHz.
+- The 1200 MHz levels have no layout yet, so their layout, timing and power
+  checks have not run. Sign-off runs their power workload at 0.8333 ns as
+  configured; on release 2.0's layout the bench rejects the netlist for its
+  generation 1 `ID`, as it should ([runs/generation_2.rst](runs/generation_2.rst)).
 
 Nothing is pending in `signoff/pending`.
 
@@ -154,7 +198,7 @@ rebuild parts of release 1.3 from its commit.
 
 | Command | What it does |
 | --- | --- |
-| `.ci/run` (runs `make ci`) | the test command: model self-tests, vector check, unit benches, the testbench under sign-off for both revisions with coverage and mutants on base, synthesis and layout through placement, the floorplan check, equivalence of the placed netlist and the early sign-off of the constraints |
+| `.ci/run` (runs `make ci`) | the test command: model self-tests, vector check, unit benches, the testbench under sign-off for both revisions at both grades with coverage and mutants on base, synthesis, the constraints of each mode at both grades, layout through placement, the floorplan check, equivalence of the placed netlist and the early sign-off of the constraints |
 | `make synth` | synthesis (`build/<revision>/synth/`) |
 | `make layout-final layout-gds layout-images` | floorplan to routed, filled layout and GDS (`build/<revision>/layout/`) |
 | `make unit` | unit benches of the arithmetic against the model, and the clock gating bench |
@@ -163,11 +207,14 @@ rebuild parts of release 1.3 from its commit.
 | `make power-table`, `make hold-classes`, `make setup-pads` | power at SS, TT and FF for the chip's budget; hold buffers by class; hold pads on the worst setup paths |
 | `make release13-layouts` | release 1.3's eight layouts from its commit, checked against [runs/release_1_3_sums.txt](runs/release_1_3_sums.txt) |
 | `make equiv-release13` | the proof of the revision's 2.0 RTL against release 1.3's ECO 2 netlist, with the register pairing before it |
-| `make trial-1200` | the 1200 MHz trial |
+| `make trial-1200`, `make trial-timing` | the 1200 MHz trial, built afresh from main; sign-off's timing group at the 1200 MHz limits on its routed layout |
+| `make gate-paths`, `make group-skew` | the clock gate enable paths at SS on a routed layout; failing setup groups with their clock latencies and derated skew (`GRADE` selects the constraints) |
+| `make synth-draws` | synthesis of the same sources with five seeds, to judge a difference against the spread of synthesis |
 | `make layout-eco ECO_SCRIPT=eco/timing_repair.tcl`, `make eco-patch` and the other metal ECO steps | ECOs on a signed-off layout ([eco/README.rst](eco/README.rst)) |
 | `make signoff` | both revisions from a clean checkout to GDS and hand-off views, then `signoff` and the own checks on each, then the routed DEF files against [runs/layout_sums.txt](runs/layout_sums.txt); `SIGNOFF_ARGS=--release` applies the release bars |
 
-`REVISION=final` selects the final revision. Outputs go to `build/`, which a
+`REVISION=final` selects the final revision and `GRADE=1200` the 1200 MHz
+constraints. Outputs go to `build/`, which a
 checkout may link to a cache folder. The outline is fixed in
 `flow/settings.tcl` and the pins in `flow/pins.tcl`.
 
