@@ -122,3 +122,24 @@ Main's RTL synthesized to 71,223 cells (base, the same count as release
 2.0) and 84,682 (final, 241 more than release 2.0's draw). The size and its
 cause are in "Trial of the 1200 MHz grade", section "Size of the final
 revision".
+
+Checks on bad inputs
+--------------------
+
+The new report scripts stop on what they cannot read. ``trial_summary.py``
+fails on a slack line without its kind (``can't read: bar/D 2.0``) and on a
+report that lacks the 24 clock gates. ``group_skew.py`` fails on a path line
+cut short and on path and count files whose groups differ.
+``netlist_units.py`` fails on a netlist cut off inside an instance
+(``unparsed statement``). ``make gate-paths`` fails on a missing extraction
+(``FAIL missing input``), and its script stops unless it finds 24 clock
+gates, one register of ``GATE_ENABLE[5]`` and 18 macro gate test enables.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit 418efaf with an empty home folder
+gave ``ci: 9 passed, 0 failed`` in 24.2 minutes, the 1200 MHz levels' lock,
+design and bench checks and the constraint checks at both grades among
+them.
+

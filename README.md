@@ -45,6 +45,8 @@ gate enable paths at both grades, and with the cause of the final
 revision's size. Rebuilt from main (`trial_1200_2`, `trial_timing_2`) it
 misses setup by 10.5 ps on 18 endpoints and the port window by 5.6 ps at
 SS, with SLVT at 42.7% ([runs/trial_1200.rst](runs/trial_1200.rst)).
+These runs used the tree of commit 418efaf, and CI on a clean clone of it
+passed (`ci: 9 passed, 0 failed`, 24.2 minutes).
 
 ## Release 2.0
 
