@@ -72,8 +72,63 @@ since that layout is of generation 1::
     error run: the workload test=workload +period_ns=0.8333 fails on the final netlist:
     BENCH FAIL test=workload cycle=18: ID reads 4a502980, expected 4a504980 or 4a505980
 
-So the power check of the 1200 MHz levels is not yet run, and the bench
-tells a 2.0 die from a 2.1 die on the netlist as well as on the RTL.
+So the bench tells a 2.0 die from a 2.1 die on the netlist as well as on
+the RTL. The power check of the 1200 MHz level then ran on main's own base
+layout (below).
+
+Main's base layout at 1066.7 MHz
+--------------------------------
+
+``make signoff SIGNOFF_LEVELS=base`` on a clean clone of commit f8d2cbd
+(run ``main_base_1``, 66 minutes) laid out the base revision of generation 2
+at 1066.7 MHz with the graded constraints and signed it off
+(``main_base_signoff_1``). The clone stood without the locked limits beside
+it, so ``lock`` had nothing to compare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 (``base_signoff_10``)
+     - Main (``main_base_signoff_1``)
+   * - sign-off
+     - SIGNOFF PASS, 29 passed
+     - 28 passed, ``record`` failed
+   * - setup at SS, hold at FF
+     - +2.2 ps, +7.3 ps
+     - +24.9 ps, +7.3 ps
+   * - port skew, skew over registers and macros
+     - 33.9 ps, 51.3 ps
+     - 34.5 ps, 49.8 ps
+   * - SLVT share (own check)
+     - 26.8%
+     - 31.0%
+   * - hold buffers at the clock and route stages
+     - 3,760
+     - 3,127
+   * - refill gate enable at 1066.7 and 1200 MHz (``make gate-paths``)
+     - +2.2 ps, -55.4 ps
+     - +74.3 ps, +16.7 ps
+   * - own checks
+     - 7 of 7
+     - 7 of 7
+   * - routed DEF against ``runs/layout_sums.txt``
+     - equal
+     - differs, as it must
+
+``record`` failed on setup alone: +24.9 ps against the recorded +2.2 ps,
+outside its tolerance of 18.7 ps. The record holds release 2.0's figures,
+so every new layout of main fails it until release 2.1 records its own.
+The worst setup path at SS runs from ``u_step_unit.c3_13[0]`` into
+``u_taylor_lane.u_v3.full[47]``.
+
+The 1200 MHz level's power and drop checks then ran on this layout
+(``signoff run signoff/jpp_slice_g1200.toml --only power,ir``, run
+``main_base_power_g1200_1``). Both passed. Sign-off reported that "the
+workload test=workload +period_ns=0.8333 runs clk at 0.8333 ns, and the mode
+func signs it off at 0.8333 ns". Total power at TT was 104.4 mW against
+93.1 mW at 1066.7 MHz (1.12 times, for a clock 1.125 times faster), and the
+static drop 0.26% (VDD) and 0.30% (VSS) with the 2.25 mW macro figure.
 
 Constraints at both grades
 --------------------------

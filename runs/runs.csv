@@ -77,3 +77,5 @@ release_8,2026-12-27,dc95af0,sign-off (both),2.2,0,7.3,0,0,12932,26.8,"make sign
 trial_timing_1,2026-12-27,418efaf,route (sign-off timing),-31.8,-6764,7.2,,,,,"sign-off's timing group at the 1200 MHz limits on the routed layout of trial_1200_1: 510 of 29,985 endpoints miss at SS, refill gate enable -25.2 ps, port registers within 24.3 ps of the mean, 2 slew misses at SS (runs/trial_1200.rst)"
 trial_1200_2,2026-12-27,418efaf,route,-16.4,,6.8,,,,42.7,"1200 MHz trial rebuilt from main (graded constraints, generation 2): 165 endpoints below 0 and none below -50 ps routed on the flow's extraction; 4,090 hold buffers; finish not run, SLVT 42.7% (runs/trial_1200.rst)"
 trial_timing_2,2026-12-27,418efaf,route (sign-off timing),-10.5,-67.1,7.1,,,,,"sign-off's timing group at the 1200 MHz limits on trial_1200_2: 18 endpoints miss at SS in four groups, port registers 47.3 ps from the mean at SS (6 over 41.7), slew clean, refill gate enable +22.1 ps (runs/trial_1200.rst)"
+main_base_1,2026-12-27,f8d2cbd,sign-off (base),24.9,0,7.3,,0,12778,31.0,"make signoff SIGNOFF_LEVELS=base on a clean clone of main (generation 2, graded constraints at 1066.7 MHz): 28 of 29 sign-off checks passed, record failed on setup (+24.9 against the recorded +2.2 ps); own checks 7 of 7; 3,127 hold buffers; routed DEF differs from release 2.0's record (runs/generation_2.rst)"
+main_base_power_g1200_1,2026-12-27,f8d2cbd,sign-off power (base),,,,,,,,"power and ir of jpp_slice_g1200-base on main_base_1: both passed, workload at 0.8333 ns, 104.4 mW at TT, drop 0.30% (runs/generation_2.rst)"

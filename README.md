@@ -150,10 +150,12 @@ Open:
   SS (limit 41.7). Both are over the SLVT limit (37.7% and 42.7%)
   ([runs/trial_1200.rst](runs/trial_1200.rst)). On release 2.0's base
   layout the refill gate path would miss by 55.4 ps at 1200 MHz.
-- The 1200 MHz levels have no layout yet, so their layout, timing and power
-  checks have not run. Sign-off runs their power workload at 0.8333 ns as
-  configured; on release 2.0's layout the bench rejects the netlist for its
-  generation 1 `ID`, as it should ([runs/generation_2.rst](runs/generation_2.rst)).
+- The 1200 MHz levels have no layout closed at their grade, so their
+  timing and layout checks have not passed on a layout of generation 2.
+  Main's base layout at 1066.7 MHz (`main_base_1`) passes every sign-off
+  check but `record` (setup +24.9 ps against release 2.0's recorded
+  +2.2 ps), and the 1200 MHz level's power and drop checks pass on it, with
+  the workload at 0.8333 ns ([runs/generation_2.rst](runs/generation_2.rst)).
 
 Nothing is pending in `signoff/pending`.
 
