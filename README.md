@@ -35,9 +35,9 @@ the grade from `JPP_GRADE`, which the levels set for each mode and make sets
 from `GRADE` (1066.7 unless given). Sign-off's lock, design and bench checks
 pass at all four levels, coverage and mutants on both revisions equal
 release 2.0's, and the proof against release 1.3 passes on both revisions
-([runs/generation_2.rst](runs/generation_2.rst)). No layout has been built
-for the 1200 MHz levels yet, so their layout, timing and power checks are
-not run. The 1200 MHz trial of release 2.0's base RTL is reported again with
+([runs/generation_2.rst](runs/generation_2.rst)). No layout has yet been
+closed at 1200 MHz, so the 1200 MHz levels' timing and layout checks have
+not passed; their power and drop checks pass on main's base layout. The 1200 MHz trial of release 2.0's base RTL is reported again with
 every clock gate pin among its endpoints, with sign-off's timing group at the
 1200 MHz limits on its routed layout (`trial_timing_1`: setup -31.8 ps at SS
 on 510 endpoints, hold +7.2 ps, port skew 24.3 ps), with the three clock
