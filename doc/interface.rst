@@ -206,7 +206,7 @@ Refill port
 A beat carries one third of one entry. ``refill_index[10:2]`` is the entry
 and ``refill_index[1:0]`` the third. A beat whose entry is ``ENTRIES`` (384)
 or above, or whose third is 3, is taken, dropped, and sets the sticky refill
-error bit in ``STATUS``.
+error bit in ``STATUS`` at core edge h+1 for a beat taken in cycle h.
 
 ``refill_ready`` is registered. The slice buffers up to two beats and writes
 one beat a cycle into the store, in any cycle in which the store row of that
@@ -248,8 +248,8 @@ falls after a valid request is taken and rises again two cycles after the
 last read of that request. A request that is offered as soon as
 ``req_ready`` rises is read three cycles after the last read of the one
 before, so back-to-back requests stream with no gap and each sees the same
-latency. At most one request is in the sequencer at a time, and a request is
-never kept waiting behind a long range. After an invalid request,
+latency. At most one request is in the sequencer at a time, so no request
+that has been taken waits behind a long range. After an invalid request,
 ``req_ready`` stays high.
 
 Examples, with ``req_valid`` held high and valid single-entry requests: the
@@ -263,7 +263,9 @@ Control registers
 -----------------
 
 The registers are 32 bits wide at 12-bit byte addresses. Bits not listed read
-as 0 and ignore writes. An address not listed reads as 0 and ignores writes.
+as 0 and ignore writes. Address bits [1:0] are ignored, so a byte address
+selects the register of its word. A word not listed reads as 0 and ignores
+writes.
 Every access gets the OKAY response. Byte lanes whose ``axi_wstrb`` bit is 0
 are not written.
 
@@ -308,8 +310,13 @@ are not written.
      - ``STATUS``
      - [9:8] write 1 to clear, [1:0] read only
      - 0
-     - [0] busy: a request or a record is in the slice. [1] core in reset.
-       [8] range error (sticky). [9] refill index error (sticky).
+     - [0] busy: 1 from the second core cycle after a valid request is
+       taken to the cycle after its last record, and from the second core
+       cycle after a refill beat is taken to the cycle in which the store
+       writes it. An invalid request does not set it. [1] core in reset: set
+       at the first core edge that samples ``rst_n`` low, cleared at the
+       first that samples it high. [8] range error (sticky). [9] refill
+       index error (sticky).
    * - 0x014
      - ``RANGE_ERROR``
      - [31:29], [24:16], [8:0], read only
@@ -387,11 +394,16 @@ whatever the phase of the control clock at which it happens.
 
 The AXI4-Lite slave takes the write address and the write data in either
 order or together, and answers with one write response for each pair. It
-takes a read address whenever no read response is waiting. A read and a
-write in the same control cycle are both served, and a read of a register
-that is written in the same control cycle returns the old value. A register
-write that completes at the same core edge as the taking of a predict
-request is not seen by that request.
+holds one write address and one write data. Apart from reset,
+``axi_awready`` is high in every control cycle in which no write address is
+held, and ``axi_wready`` in every one in which no write data is held. A
+write completes at the control edge that raises its ``axi_bvalid``, the
+first control edge after both its handshakes that ends a control cycle with
+``axi_bvalid`` low. It takes a read address whenever no read response is
+waiting. A read and a write in the same control cycle are both served, and a
+read of a register that is written in the same control cycle returns the old
+value. A register write that completes at the same core edge as the taking
+of a predict request is not seen by that request.
 
 Range error register
 ~~~~~~~~~~~~~~~~~~~~
@@ -407,7 +419,9 @@ range failed and the others must be found by a rescan. Exactly one of bits 30
 and 31 is set while bit 8 is 1. A request that has both faults sets bit 30.
 
 A write of ``STATUS`` that clears bit 8 clears ``RANGE_ERROR`` at the same
-core edge. An invalid request taken in the core cycle that ends with the
+core edge. It also clears what an invalid request taken after software's
+read left there, so software reads and clears the register while it sends no
+requests. An invalid request taken in the core cycle that ends with the
 control edge completing the write has its error in the clearing cycle. Bit 8
 then stays set, as described above, and the register takes the new request
 with bit 29 clear. ``rst_n`` clears the register at the same edge as the
@@ -493,8 +507,9 @@ can be asserted alone or together, in any cycle.
      - Clears
      - Keeps
    * - ``rst_n``
-     - the request sequencer, the refill buffer, every record in flight (no
-       ``pred_valid`` follows for them), the sticky error bits,
+     - the request sequencer, the refill buffer, every record in flight (one
+       due in the cycle after the first core edge that samples ``rst_n`` low
+       still leaves, and no later one), the sticky error bits,
        ``RANGE_ERROR``
      - the store contents, every other control register, ``GATE_ENABLE``
        bit 5
@@ -515,12 +530,14 @@ that samples ``ctrl_rst_n`` low, and an AXI transfer that completes at that
 edge is discarded. ``axi_bvalid`` and ``axi_rvalid`` are low from the next
 control edge until a new transfer.
 
-``refill_ready`` and ``req_ready`` can rise again at the second core edge
-that samples ``rst_n`` high. ``req_ready`` can rise at the first core edge
-that samples ``ctrl_rst_n`` high, but the resident count is then 0, so a
-request is answered with a range error until the host writes the count
-again. The AXI ready outputs can rise at the second control edge that
-samples ``ctrl_rst_n`` high. While ``rst_n`` is low, the AXI port works, and
+``refill_ready`` and ``req_ready`` rise again at the second core edge that
+samples ``rst_n`` high. ``req_ready`` rises at the first core edge that
+samples ``ctrl_rst_n`` high, but the resident count is then 0, so a request
+is answered with a range error until the host writes the count again. The
+AXI ready outputs rise at the second control edge that samples
+``ctrl_rst_n`` high. Each ready rises at that edge unless the other reset,
+or for ``req_ready`` after ``ctrl_rst_n`` a read of a request already taken,
+still holds it low. While ``rst_n`` is low, the AXI port works, and
 ``STATUS`` bit 1 reads 1.
 
 The two resets together set ``GATE_ENABLE`` bit 5 to 1 at the control edge
@@ -546,6 +563,9 @@ Where requests meet
    * - Back-to-back predict requests
      - Taken one at a time as described under "Predict requests". Records
        leave in the order of the requests.
+   * - Write taken while a write response waits
+     - Held. It completes at the control edge after that response is taken,
+       and no further address or data is taken until then.
    * - AXI read and write together
      - Both served. A read of the register being written returns the old
        value.
