@@ -174,10 +174,14 @@ run-images: layout-images
 .PHONY: run-images
 
 # landing checks: model, vectors, unit benches, the testbench under sign-off,
-# the flow through placement, equivalence of the placed netlist and the early
-# sign-off of its constraints
+# the flow through placement, equivalence of the placed netlist, synthesis of the
+# final revision, the constraints of each mode at both grades on both revisions'
+# netlists, and the early sign-off of all four levels: base on its placement,
+# final on its synthesized netlist
 SIGNOFF_JOBS ?= 4
 CI_DIR := build/ci
+CI_FINAL_NETLIST := build/final/synth/jpp_slice.v
+CI_EARLY := early-base early-final early-base-g1200 early-final-g1200
 
 ci:
 	python3 -m unittest discover -s model
@@ -188,9 +192,21 @@ ci:
 	signoff run signoff/jpp_slice_g1200.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function-base-g1200
 	signoff run signoff/jpp_slice_g1200.toml -D revision=final --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function-final-g1200
 	$(MAKE) sdc-check layout-place layout-check equiv-placed
-	signoff run signoff/jpp_slice.toml --early $(LAYOUT_BUILD)/6_place.def -j $(SIGNOFF_JOBS) --out $(CI_DIR)/early-base
-	@echo "ci: 9 passed, 0 failed"
+	$(MAKE) -j 6 --output-sync=target REVISION=final synth sdc-check
+	$(MAKE) -j 2 --output-sync=target $(addprefix ci-,$(CI_EARLY))
+	@echo "ci: 13 passed, 0 failed"
 
+# each early sign-off in a folder of its own: the level's configuration from the
+# grade, and base's placement or final's synthesized netlist
+ci-early-base ci-early-base-g1200: CI_EARLY_INPUT = $(LAYOUT_BUILD)/6_place.def
+ci-early-final ci-early-final-g1200: CI_EARLY_INPUT = $(CI_FINAL_NETLIST) -D revision=final
+ci-early-base ci-early-final: CI_EARLY_LEVEL = signoff/jpp_slice.toml
+ci-early-base-g1200 ci-early-final-g1200: CI_EARLY_LEVEL = signoff/jpp_slice_g1200.toml
+
+$(addprefix ci-,$(CI_EARLY)):
+	signoff run $(CI_EARLY_LEVEL) --early $(CI_EARLY_INPUT) -j $(SIGNOFF_JOBS) --out $(CI_DIR)/$(@:ci-%=%)
+
+.PHONY: $(addprefix ci-,$(CI_EARLY))
 .PHONY: ci
 
 # every result from the committed files to GDS and the hand-off views, then
