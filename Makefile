@@ -181,7 +181,7 @@ run-images: layout-images
 SIGNOFF_JOBS ?= 4
 CI_DIR := build/ci
 CI_FINAL_NETLIST := build/final/synth/jpp_slice.v
-CI_EARLY := early-base early-final early-base-g1200 early-final-g1200
+CI_EARLY := early-base early-base-g1200 early-final early-final-g1200
 
 ci:
 	python3 -m unittest discover -s model
@@ -193,11 +193,12 @@ ci:
 	signoff run signoff/jpp_slice_g1200.toml -D revision=final --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function-final-g1200
 	$(MAKE) sdc-check layout-place layout-check equiv-placed
 	$(MAKE) -j 6 --output-sync=target REVISION=final synth sdc-check
-	$(MAKE) -j 2 --output-sync=target $(addprefix ci-,$(CI_EARLY))
+	$(MAKE) -j 3 --output-sync=target $(addprefix ci-,$(CI_EARLY))
 	@echo "ci: 13 passed, 0 failed"
 
 # each early sign-off in a folder of its own: the level's configuration from the
-# grade, and base's placement or final's synthesized netlist
+# grade, and base's placement or final's synthesized netlist; three at a time, the two
+# placements first, since each takes about twice as long as a netlist
 ci-early-base ci-early-base-g1200: CI_EARLY_INPUT = $(LAYOUT_BUILD)/6_place.def
 ci-early-final ci-early-final-g1200: CI_EARLY_INPUT = $(CI_FINAL_NETLIST) -D revision=final
 ci-early-base ci-early-final: CI_EARLY_LEVEL = signoff/jpp_slice.toml
