@@ -45,8 +45,7 @@ gate enable paths at both grades, and with the cause of the final
 revision's size. Rebuilt from main (`trial_1200_2`, `trial_timing_2`) it
 misses setup by 10.5 ps on 18 endpoints and the port window by 5.6 ps at
 SS, with SLVT at 42.7% ([runs/trial_1200.rst](runs/trial_1200.rst)).
-These runs used the tree of commit 418efaf, and CI on a clean clone of it
-passed (`ci: 9 passed, 0 failed`, 24.2 minutes).
+These runs used the tree of commit 418efaf.
 
 ## Release 2.0
 
@@ -156,6 +155,9 @@ Open:
   check but `record` (setup +24.9 ps against release 2.0's recorded
   +2.2 ps), and the 1200 MHz level's power and drop checks pass on it, with
   the workload at 0.8333 ns ([runs/generation_2.rst](runs/generation_2.rst)).
+- CI places the base revision only, so the early runs of the two final
+  levels read the synthesized netlist and judge no taps; the final
+  layout's taps are judged by the whole sign-off alone.
 
 Nothing is pending in `signoff/pending`.
 
@@ -202,7 +204,7 @@ rebuild parts of release 1.3 from its commit.
 
 | Command | What it does |
 | --- | --- |
-| `.ci/run` (runs `make ci`) | the test command: model self-tests, vector check, unit benches, the testbench under sign-off for both revisions at both grades with coverage and mutants on base, synthesis, the constraints of each mode at both grades, layout through placement, the floorplan check, equivalence of the placed netlist and the early sign-off of the constraints |
+| `.ci/run` (runs `make ci`) | the test command: model self-tests, vector check, unit benches, the testbench under sign-off at all four levels with coverage and mutants on base, synthesis of both revisions, the constraints of each mode at both grades on both revisions' netlists, base layout through placement, the floorplan check, equivalence of the placed netlist, and sign-off's early run at all four levels (the two base levels on the base placement, the two final levels on the final netlist); 18.4 minutes on a clean clone of commit 63269bc ([runs/ci_early.rst](runs/ci_early.rst)) |
 | `make synth` | synthesis (`build/<revision>/synth/`) |
 | `make layout-final layout-gds layout-images` | floorplan to routed, filled layout and GDS (`build/<revision>/layout/`) |
 | `make unit` | unit benches of the arithmetic against the model, and the clock gating bench |
@@ -214,7 +216,7 @@ rebuild parts of release 1.3 from its commit.
 | `make trial-1200`, `make trial-timing` | the 1200 MHz trial, built afresh from main; sign-off's timing group at the 1200 MHz limits on its routed layout |
 | `make gate-paths`, `make group-skew` | the clock gate enable paths at SS on a routed layout; failing setup groups with their clock latencies and derated skew (`GRADE` selects the constraints) |
 | `make synth-draws` | synthesis of the same sources with five seeds, to judge a difference against the spread of synthesis |
-| `make layout-eco ECO_SCRIPT=eco/timing_repair.tcl`, `make eco-patch` and the other metal ECO steps | ECOs on a signed-off layout ([eco/README.rst](eco/README.rst)) |
+| `make layout-eco ECO_SCRIPT=eco/timing_repair.tcl`, `make eco-patch` and the other metal ECO steps | ECOs on a signed-off layout of the same commit, outside `make signoff` and CI; release 1.3's ECO patches run at commit 6f3f139 ([eco/README.rst](eco/README.rst)) |
 | `make signoff` | both revisions from a clean checkout to GDS and hand-off views, then `signoff` and the own checks on each, then the routed DEF files against [runs/layout_sums.txt](runs/layout_sums.txt); `SIGNOFF_ARGS=--release` applies the release bars |
 
 `REVISION=final` selects the final revision and `GRADE=1200` the 1200 MHz
